@@ -1,0 +1,467 @@
+Ethernet PDU session bridge specification
+=========================================
+
+The bridge forwards Ethernet frames between the PDU sessions of one network
+instance. For every header it reads the session context, looks up the
+destination MAC in a forwarding database (FDB) of 4,096 entries, learns the
+source MAC, and returns either one unicast descriptor, one drop descriptor or
+one flood copy for every other member session of the network instance.
+Descriptors of one source session leave in arrival order. The block runs at
+1.0 GHz in the ASAP7 PDK and is built as three levels with 22 SRAM macros.
+
+What is seen at the ports and registers, including every field position and
+the ordering rules, is given in the interface document (Interface of the
+Ethernet PDU session bridge). This document gives the structure, the timing
+and the implementation plan behind it.
+
+Levels and units
+----------------
+
+=====================  =========================  =========  =============  ========================
+level                  module (instances)         own cells  placed cells   SRAMs
+=====================  =========================  =========  =============  ========================
+top                    ``ebr_top``                13,000     13,000         1 x 2048x39
+bank partition         ``ebr_bank`` (``u_bank0``  20,000     80,000         4 x 256x128 each
+                       to ``u_bank3``)
+replication partition  ``ebr_repl`` (``u_repl``)  19,000     19,000         1 x 256x32, 4 x 256x64
+total                                             52,000     about 112,000  22
+=====================  =========================  =========  =============  ========================
+
+The cell counts are planning estimates. They are replaced by the figures of
+the first synthesis, which are recorded with that run. The pending-write
+depth of a bank moves the bank's size most (see Bank pipeline).
+
+The top contains the ingress register and skid buffer, the classifier
+(context read, SEC-DED correction, VLAN resolution, key and hash), the
+request and response crossbars, the reorder stage, the egress output buffer,
+the table access engine, the AXI4-Lite register block, the counters, the
+aging timer, and the clock and reset unit with the root clock gates. A bank
+contains its request queue and arbiter, four way wrappers, SEC-DED decode and
+encode, the pending-write buffer, compare and merge, the decision stage, the
+aging scanner and the reset sweep. The replication partition contains the
+flood queue, the list head read, the list walker and the replica queue.
+
+Pipeline and latency
+--------------------
+
+A header is accepted in cycle 0. Each row below gives what the logic does
+in that cycle, working from registers loaded at the end of the row before.
+
+=====  ======================================================  ======
+cycle  stage                                                   level
+=====  ======================================================  ======
+0      ingress handshake, header into the ingress register     top
+1      session context address at the SRAM                     top
+2      context read data, SEC-DED correction                   top
+3      VLAN resolution, key and hash, into the request         top
+       crossbar register in the strip
+4      ``req_*`` at the bank's ports, into its input register  bank
+5      request queue and arbiter, SRAM address register        bank
+6      address at the way SRAMs                                bank
+7      way read data, SEC-DED decode, pending-write match      bank
+8      merge, key compare and decision                         bank
+9      ``rsp_*`` output register                               bank
+10     ``rsp_*`` at the bank's ports, response crossbar        top
+11     reorder stage                                           top
+12     egress select, into the egress output buffer            top
+=====  ======================================================  ======
+
+Without a bank conflict ``egr_valid`` of a unicast or a drop descriptor is
+first high in cycle 13. The limit is 16 cycles, and the three spare cycles
+may be taken by a registered SRAM output or a second wire stage where timing
+needs one. An idle bank raises ``rsp_valid`` at its ports six cycles after
+the request is first at its ``req_*`` ports (cycle 4 to cycle 10). A bank
+may take seven without a change at the top.
+
+The classifier starts at most one header every two cycles. The ingress skid
+buffer can take two headers in consecutive cycles, but the ingress sustains
+at most one every two cycles. The lookup of a header is sent to the crossbar
+first and its learn one cycle later, so the crossbar carries one request a
+cycle. A table request from the table engine takes the crossbar slot ahead
+of the classifier once the requests queued before it have been sent. A
+destination with the group bit set sends no lookup and goes straight to
+flooding, a learn is sent only for a header whose source is learned
+(interface document, Forwarding database), and a header dropped by the
+classifier sends neither.
+
+Each bank has a request queue of 8 entries, with one credit per entry held
+at the top. A credit returns on ``req_credit`` when an entry leaves the
+queue. Eight entries cover the credit loop, so random keys at one request a
+cycle never stall the crossbar. Bank responses are never held back: the
+reorder stage takes up to four results a cycle, one from each bank.
+
+Bank pipeline
+-------------
+
+A bank performs one read (the four ways of one set) or one write (one or
+more ways of one set) a cycle. Lookups, learns, aging steps and table
+requests read the set and then pass the decision stage in issue order.
+
+Writes produced by decisions (learn insert, refresh, station move, aging
+update, scrub, table write) wait in the pending-write buffer of
+``PENDING_DEPTH`` entries. Each entry is the newest copy of one (set, way).
+The match of an operation's set against the buffer is made in the SEC-DED
+stage, and the decision stage merges the matching entries over the ways read
+before it compares the key. A decision's writes enter the buffer at the end
+of the decision stage. An operation issued directly behind one on the same
+set is held one cycle, so that its match sees that write. A written entry
+stays in the buffer, marked written, until every read issued before its SRAM
+write has been decided, which takes three cycles.
+
+Buffer space is reserved when a read is issued: one entry for a learn and
+four for an aging step or a table write. A scrub takes an entry at its
+decision. The buffer drains in cycles without a read, and drains take
+priority over reads while fewer than four entries are free. A learn issued
+with no free entry is dropped and counted, a scrub with no free entry is
+skipped and counted, and an aging step waits until four entries are free.
+Lookups are never dropped. A single-bit error is corrected and scrubbed back.
+A double-bit error reads as an invalid way and is counted.
+
+``PENDING_DEPTH`` is a parameter of ``ebr_bank`` between 4 and 16. It is
+planned at 8 and will be set after the first synthesis, from its area and
+the burst it must absorb. An entry reserved by a learn is not free again
+for at least seven cycles: four until the decision has written it, one to
+drain it and two more marked written. Because drains take priority below
+four free entries, a burst of learns of new addresses issued from a bank's
+queue one a cycle runs ``PENDING_DEPTH`` - 3 learns without a drain, and
+never fewer than four (five at the planned depth). A longer burst slows the
+bank, and through its queue credits the ingress, but drops no learn. Between
+reservation and drain, lookups and learns alone hold at most three entries,
+so with at least four entries a learn is dropped only when an aging step, a
+table write or the scrubs of corrected errors hold entries as well. These
+figures follow from the rules above and are checked by the testbench
+(``+test=fdb``).
+
+The aging scanner steps through the 256 sets on every ``age_tick`` and
+issues a step only in a cycle with an empty request queue. After a core
+reset the bank writes invalid entries to the four ways of every set (256
+cycles) and then raises ``ready``.
+
+Replication and reorder
+-----------------------
+
+The reorder stage holds 32 entries. An entry is allocated from a free list
+when the classifier takes the header, and its tag is returned to the
+classifier as a credit when the entry is freed. Each entry records its
+predecessor, the youngest older live entry of the same source session.
+
+A unicast or drop descriptor leaves once its predecessor has been freed.
+Unicast and drop descriptors have priority at the egress, and replicas fill
+the free slots. A flood is sent to ``ebr_repl`` once every older entry of
+its session has either left or is itself a flood already sent, so
+consecutive floods of one session stream back to back and no walk waits on
+order. A flood entry is freed when its last descriptor leaves. Bank results
+never wait on the flood queue, so flood back-pressure cannot block a unicast
+of another session.
+
+The flood queue holds 8 requests, and the top's replica buffer 8 replicas,
+each with credits at the sender. The walker takes floods in queue order. It
+reads the head, then one node a cycle, and stops after ``node count`` nodes
+or after a node with the end flag, whichever comes first. The node count is
+11 bits, so that a list of all 1,024 nodes can be described. The walker runs
+ahead of the egress and prefetches the next head. It holds each replica until
+it knows whether another follows, so the last one carries ``rep_last``. A
+walk that gives no replica sends one drop descriptor (``rep_drop`` and
+``rep_last`` both set).
+
+The list walk is a one-cycle loop from the registered node read through the
+4:1 select of the node SRAMs, the end test and the address mux to the next
+SRAM address. The four node SRAMs are therefore placed around the walker.
+
+Memories
+--------
+
+=====================  =====  ================  ===================================
+macro                  count  wrapper           contents
+=====================  =====  ================  ===================================
+``fakeram7_2048x39``   1      ``ebr_ram_ctx``   session context, 32 bits + 7 check
+``fakeram_256x128``    16     ``ebr_ram_way``   one FDB way, 120 bits + 8 check
+``fakeram7_256x32``    1      ``ebr_ram_head``  list heads, one per network instance
+``fakeram_256x64``     4      ``ebr_ram_node``  list nodes, node address bits 9:8
+                                                select the SRAM
+=====================  =====  ================  ===================================
+
+Word formats are given in the interface document. Both SEC-DED codes are
+Hsiao codes with the check bits above the data bits. Every macro is single
+ported and sits in its wrapper alone. The read data is registered in the
+macro, 218 ps after the clock edge in its Liberty model, and is valid only
+in the cycle after a cycle with ``ce_in`` high. Logic must never use the
+output in any other cycle. The FDB is written only by the bank pipeline.
+The context and the lists are written only by table requests.
+
+Clocks
+------
+
+===============  ===============================  ======  ========================
+clock            source                           period  reaches
+===============  ===============================  ======  ========================
+``clk``          port ``clk``                     1.0 ns  everything but the
+                                                          register block
+``clk_reg``      divider clock gate, edges 1, 2   2.0 ns  register block
+                 and 5 of ``clk``
+``clk_reg_out``  port ``reg_clk``, from           2.0 ns  the AXI4-Lite master
+                 ``clk_reg``
+===============  ===============================  ======  ========================
+
+The divider is a toggle flop ``div_q`` on ``clk`` that drives the enable of a
+clock gate near the root. The gate's output is ``clk_reg``, which is high for
+0.5 ns of its 2 ns period, and it is forwarded on ``reg_clk`` so that the
+AXI4-Lite master runs on the same phase. ``reg_phase`` is ``div_q``: it is
+high in the ``clk`` cycle that ends on an edge where ``clk_reg`` rises.
+
+``clk_reg`` is synchronous to ``clk``, and the two are timed together with
+no synchronizer and no multicycle path. A path from ``clk`` to ``clk_reg``
+is timed to the next ``clk_reg`` rising edge, which can be one ``clk`` cycle
+away, so it must close in 1.0 ns. The core samples register-domain signals
+only on edges where ``clk_reg`` rises (qualified by ``reg_phase``), but the
+paths are still timed at 1.0 ns. Insertion delay is at most 600 ps on
+``clk`` and 700 ps on ``clk_reg``, with 100 ps skew, 30 ps setup and 10 ps
+hold uncertainty.
+
+The toggle flop keeps toggling through every reset, so ``clk_reg`` never
+stops and never runs at 1 GHz. The first cycle of a core reset sets its
+phase once by forcing ``div_q`` low. That can stretch one ``clk_reg``
+period to 3 ns but never shortens one. In four-state simulation the phase
+becomes known only at a falling edge of the synchronized core reset, so a
+simulation must hold ``rst_n`` high for at least three ``clk`` cycles before
+it first asserts it.
+
+Port timing is budgeted as delay outside the block, against the clock at
+the port:
+
+==================  ============================  ====================  ===================
+interface           edge                          clock                 in and out
+==================  ============================  ====================  ===================
+ingress             west                          ``clk``               400 ps (ECO 500 ps)
+egress              east (ECO: east half of       ``clk``               400 ps (ECO 550 ps)
+                    south)
+AXI4-Lite, ``irq``  north                         ``clk_reg_out``       900 ps
+scan                south, west half              ``clk`` in ``shift``  4 ns
+==================  ============================  ====================  ===================
+
+Modes
+-----
+
+====================  =========  =====================================
+mode                  ``clk``    conditions
+====================  =========  =====================================
+``func``              1.0 GHz    ``test_mode`` and ``scan_en`` low
+``shift``             100 MHz    ``test_mode`` and ``scan_en`` high
+====================  =========  =====================================
+
+In ``shift`` every clock gate, the divider's included, is held open by
+``test_mode`` on its ``SE`` pin, so all flops shift on ``clk`` and
+``clk_reg`` follows ``clk``. Scan ports are constrained at 4 ns in and out.
+
+Resets
+------
+
+``rst_n`` (core) and ``reg_rst_n`` (register) are asynchronous inputs. Each
+passes through a two-flop synchronizer (``ebr_sync``) on its own clock and is
+then used as a synchronous reset, because the ASAP7 scan flops have no reset
+pin. The partitions receive the synchronized core reset through a register
+in the top and a register at their own ``rst_n`` port. Every root clock gate
+is held open while either synchronized reset is asserted and until every
+bank has finished its FDB sweep.
+
+The minimum length of ``rst_n`` is derived from the longest round trip that
+the reset must clear, counted in ``clk`` cycles from the edge on which the
+synchronized reset is first low:
+
+=====  ===========================================================
+cycle  event
+=====  ===========================================================
+1      partition reset register and gate relay flops loaded
+2      first gated edge, partition ``rst_n`` input register loaded
+3      partition flops reset; the last credit or response sent
+       before it is loaded into the top's input registers
+4      top logic that consumes that credit or response still held
+       in reset, so the pulse is discarded
+=====  ===========================================================
+
+One more cycle is allowed for the first synchronizer flop, which can miss
+the edge on which the asynchronous assertion arrives, and two more for a
+second wire stage in each direction across the crossbar strips, which the
+spare pipeline cycles allow. That gives 7 cycles, and with one cycle of
+margin the specified minimum is **8 cycles of** ``clk``. Any four
+consecutive cycles contain two ``reg_phase`` edges, so the table engine
+always sees the register-domain handshake while it is in reset.
+
+The minimum length of ``reg_rst_n`` is derived the same way in ``clk_reg``
+cycles. A table request toggled by the register block on the last edge
+before the reset acts is seen by the table engine on the next ``clk_reg``
+edge, and the engine's busy flag reaches the register block on the edge
+after that. The reset must still be asserted there, so that the AXI readies
+are held low from the busy flag and not from a stale idle. With one cycle
+for the synchronizer that is 3 cycles, and the specified minimum is **4
+cycles of** ``clk_reg`` (8 cycles of ``clk``).
+
+The resets may be asserted and released in any order and together. A reset
+shorter than its minimum has no defined result.
+
+No port accepts a transfer while the logic behind it is in reset. Each ready
+output (``ing_ready`` and the AXI readies) is a flop that is forced low by
+the synchronized reset, and the logic behind the port takes its reset one
+register later. A transfer whose handshake falls in the last cycle before
+the ready falls is therefore taken by logic that is not yet in reset, and it
+counts as accepted before the reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While the core is in reset and until the sweep ends, ``ing_ready`` is low
+and ``STATUS.core_ready`` reads 0. ``egr_valid`` falls, even if a descriptor
+was being shown. This is the only case in which ``egr_valid`` falls without
+a handshake. Every bank then writes invalid entries to all 256 sets (256
+cycles) before ``ready`` rises, and ``ing_ready`` rises only when every bank
+is ready and ``CTRL.enable`` is 1. The counters are cleared. The register
+block keeps its configuration.
+
+Every header accepted before the reset whose last descriptor had not left
+is lost, together with any of its descriptors not yet sent. The bridge never
+releases those packet handles. The outside must therefore free every handle
+that it passed in and for which it has not seen a descriptor with the last
+bit, as soon as it asserts ``rst_n``. A header accepted between the
+assertion at the pin and the fall of ``ing_ready`` is lost in the same way.
+
+A table request outstanding when the reset acts, and every request made
+before the sweep ends, is answered SLVERR. Completions that arrive later with
+a stale tag are discarded. The session context and the lists are not
+cleared by a core reset. The ordering rules in the interface document say
+which requests may still have changed them.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers return to their reset values. ``CTRL.enable`` is
+then 0, so ingress stops taking headers, and the headers already accepted
+drain and give their descriptors as usual. Aging and learning stop with
+their enables. The counters are not cleared. A table request that was
+outstanding completes in the core, and its completion is discarded, so it
+gives no AXI response. The AXI ready outputs stay low after the reset until
+the table engine reports that no earlier request is outstanding and that its
+completion has been discarded. A new request can therefore never receive an
+old completion whose tag happens to match.
+
+Clock gating
+------------
+
+Root clock gates at the top cut idle power. There is one gate for each bank,
+one for ``ebr_repl`` and one for the top's core pipeline (classifier,
+crossbars and reorder stage). Each gate is an ``ebr_clock_gate`` placed near
+the clock root, and its enable is registered by a relay flop on the ungated
+leaf clock beside it. The long wire from the classifier therefore runs flop
+to flop, and only a short path meets the gate's early clock.
+
+The ungated branch carries the ingress register and skid buffer with
+``ing_ready``, the egress output buffer, the gate control and relay flops,
+the aging timer and the table engine. The register block is on ``clk_reg``.
+
+A wake in cycle *t* is registered by the relay flop at the end of *t*, and
+the gate passes the edge at the end of *t* + 1. A partition whose first
+gated edge is needed at the end of cycle *c* must therefore be woken in
+cycle *c* - 1 at the latest, two cycles ahead counting the cycle of the
+wake. A bank's wake is taken from flops of the request crossbar that hold
+the request no later than the cycle before the bank's input register loads
+it. Aging ticks, table requests and resets also open the gates. The table
+engine raises its wake at least two cycles before it presents a request to a
+partition.
+
+A gate closes after 16 consecutive cycles in which its partition reports
+idle and every credit owed to a gated receiver has come back. Without the
+credit condition a credit returned to a closed partition would be lost, and
+the partition's view of the space at its receiver would shrink for good.
+So the ``ebr_repl`` gate stays open while the top's replica buffer holds
+entries or a ``rep_credit`` pulse is on its way, a bank gate stays open while
+any of its queue credits is not home, and the top core gate stays open while
+any partition is busy or any credit is outstanding.
+
+The port flops sit on the ungated branch so that their clock latency can be
+held to about 300 ps at the slow corner. The ECO egress budget leaves
+1,000 - 550 - 30 = 420 ps for clock latency, clock-to-output and the output
+buffer. With the full 600 ps insertion delay of the gated branches that
+output could not be met, and the clock tree must keep the port flops within
+this budget.
+
+Floorplan
+---------
+
+The outline and the partition sizes are derived from the data flow and the
+targets of the requirements (Requirements, Targets). The banks form a 2 x 2
+cluster with crossbar strips on its north and south sides, the west column
+holds the ingress, the session SRAM and the classifier, and the replication
+partition stands east of the cluster beside the reorder stage and egress.
+
+.. include:: floorplan.rst
+
+Power grid
+----------
+
+The partitions have M1 rails and straps on M5 and M6, with their supply pins
+on M6. The top has the same in its own rows and M7 straps over the whole
+block, which are the block's supply pins. The block's grid ends at M7 because
+the chip's grid above it is not the block's. In the IR analysis the M7
+straps are fed only at the chip's via points on them.
+
+The static IR drop limit of 3% per rail is shared between the levels because
+their drops add: at most 1% inside a partition and 2% in the top. The SRAM
+power used in that analysis is 3 mW for a 256x128, 2 mW for a 256x64, 1 mW
+for the 256x32 and 2.5 mW for the 2048x39.
+
+Scan
+----
+
+Every flop is scanned. Each bank has four chains and ``ebr_repl`` has four,
+with their scan ports in the RTL. The top stitches them with its own flops
+into 16 chains of at most 1,400 flops each. A lockup latch is placed wherever
+a chain passes from one partition or gate branch to another. No chain ends
+on the first flop of a synchronizer, so that flop keeps the second stage as
+its only load. In the RTL the top's ``scan_out`` is driven low, and the
+chains are stitched by the flow.
+
+Performance
+-----------
+
+==========================  ======  ================================  =======
+figure                      goal    measured by                       result
+==========================  ======  ================================  =======
+``header_interval_milli``   2000    testbench ``+test=workload``      planned
+``replica_interval_milli``  1000    testbench ``+test=flood``         planned
+unicast latency (cycles)    16      assertion in every testbench run  planned
+==========================  ======  ================================  =======
+
+The testbench prints each figure on a line ``FIGURE name value``. Both
+intervals are in thousandths of a cycle, and each must be at most its goal.
+A run that has measured a figure is recorded with its value.
+
+``header_interval_milli`` is the mean interval between ingress handshakes
+over a steady window of the workload run. The window leaves out the headers
+near the start and the end of the sequence, where the pipeline fills and
+drains. Headers are offered in every cycle, ``egr_ready`` is held high and
+learning is on. Source and destination MACs are drawn at random from
+stations learned before the window, so lookups and learns fall on all four
+banks.
+
+``replica_interval_milli`` is the mean interval between egress handshakes
+of flood copies over a steady window of the flood run, in which headers
+offered back to back are flooded over a list of many members and
+``egr_ready`` is held high.
+
+The latency assertion requires that the unicast descriptor of a header is
+first shown on ``egr_valid`` no later than cycle 16, counting the ingress
+handshake as cycle 0. It applies to every unicast without a bank conflict,
+that is, no other request went to the same bank in the four cycles before
+its lookup, its source session had no older header outstanding, and
+``egr_ready`` was high from its bank result to its handshake.
+
+Protocol models
+---------------
+
+Two Murphi models check the ordering rules above. The first follows one
+bank cycle by cycle (issue, SRAM read, SEC-DED stage with the pending match,
+decision with merge and buffer writes, drains, aging and table writes) at a
+reduced size. The second covers the messages between the classifier, the
+banks, the reorder stage and the walker (credits, floods and per-session
+order). Both are being written. Their results, the choices that had to be
+made to write them, what they leave out and the tests made from their
+counterexamples will be recorded here when they have run.
