@@ -1,0 +1,397 @@
+  // resets
+  real reset_started = 0.0;
+  longint reset_cycle = 0;
+
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (12) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    monitors_on = 1'b1;
+  endtask
+
+  // called on a falling edge; the reset starts at a random point of the cycle,
+  // or of its low half to hit a chosen cycle, never on an edge
+  task automatic assert_reset(input bit core, input bit register, input bit anywhere);
+    real offset = period_ns * (0.05 + 0.4 * $urandom_range(0, 1000) / 1000.0);
+    if (anywhere && $urandom_range(0, 1) != 0)
+      offset += period_ns * 0.5;
+    #(offset);
+    reset_started = $realtime;
+    reset_cycle = cycle;
+    if (register) begin
+      reg_rst_n = 1'b0;
+      axi_abort = 1'b1;
+      axi_settling = 1'b1;
+    end
+    if (core) begin
+      rst_n = 1'b0;
+      ingress_flush = 1'b1;
+      repeat (5) @(posedge clk);
+      @(negedge clk);
+      abandon_all();
+    end
+  endtask
+
+  // rst_n needs 8 clk cycles and reg_rst_n 4 clk_reg cycles, the same time
+  task automatic release_reset(input int cycles);
+    if (reset_started + cycles * period_ns > $realtime)
+      #(reset_started + cycles * period_ns - $realtime);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    axi_abort = 1'b0;
+    axi_settling = 1'b0;
+  endtask
+
+  // figures
+  task automatic print_header_interval();
+    int interval = -1;
+    if (header_window_count > 1)
+      interval = int'((header_window_last - header_window_first) * 1000 / (header_window_count - 1));
+    else
+      fail("no headers in the measuring window");
+    $display("FIGURE header_interval_milli %0d", interval);
+  endtask
+
+  // runs
+  task automatic test_workload();
+    egress_mode = 0;
+    run_segment(1);
+    run_segment(2);
+    print_header_interval();
+    if (latency_count == 0)
+      fail("no unicast latency was measured");
+    $display("unicast latency measured on %0d descriptors", latency_count);
+    $display("FIGURE unicast_latency_max %0d", latency_max);
+    $display("FIGURE cycles %0d", cycle);
+
+    // windows for power: the steady headers, then an idle stretch once every gate has closed
+    $display("FIGURE steady_start_ns %0d", longint'(header_window_first * period_ns));
+    $display("FIGURE steady_end_ns %0d", longint'(header_window_last * period_ns));
+    repeat (100) @(negedge clk);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    repeat (2000) @(negedge clk);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+  endtask
+
+  task automatic test_flood();
+    int accepted_before;
+    int interval;
+    egress_mode = 0;
+    run_segment(1);
+    run_segment(2);
+    interval = replica_interval(0);
+    if (interval < 0)
+      fail("no replicas in the measuring window");
+    $display("FIGURE replica_interval_milli %0d", interval);
+
+    run_segment(3);
+    interval = replica_interval(1);
+    $display("FIGURE pair_replica_interval_milli %0d", interval);
+    if (interval < 0 || interval > 1000)
+      fail($sformatf("two copies per header from one session: %0d thousandths of a cycle per replica, not one a cycle",
+                     interval));
+
+    egress_mode = 2;
+    accepted_before = accepted_total;
+    run_segment(4);
+    wait (accepted_total != accepted_before);
+    repeat (40) @(negedge clk);
+    egress_mode = 0;
+    run_segment(5);
+  endtask
+
+  task automatic test_long_list();
+    egress_mode = 0;
+    run_segment(1);
+    run_segment(2);
+  endtask
+
+  task automatic test_order();
+    egress_mode = 1;
+    axi_random = 1'b1;
+    run_segment(1);
+    run_segment(2);
+    run_segment(3);
+  endtask
+
+  task automatic test_ecc();
+    egress_mode = 1;
+    axi_random = 1'b1;
+    for (int label = 1; label <= 6; label++)
+      run_segment(label);
+  endtask
+
+  task automatic test_fdb();
+    egress_mode = 0;
+    axi_random = 1'b1;
+    for (int label = 1; label <= 7; label++)
+      run_segment(label);
+  endtask
+
+  task automatic check_sweep_request(input int response, input string what);
+    if (command_cycle - core_release_cycle < SWEEP_CYCLES)
+      check_response(response, RESP_SLVERR, what);
+  endtask
+
+  bit request_done = 1'b0;
+
+  task automatic request_thread(input int table_id, input logic [11:0] index);
+    int response;
+    table_request(table_id, 1'b0, index, response);
+    check_response(response, RESP_OKAY, "table read");
+    request_done = 1'b1;
+  endtask
+
+  // reads are answered while a table request is outstanding, and see it busy
+  task automatic check_busy_reads();
+    logic [31:0] value;
+    int response;
+    int sent;
+    int answered = 0;
+    int busy = 0;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      request_done = 1'b0;
+      sent = commands_sent;
+      fork
+        request_thread(attempt[0] ? TABLE_FDB : TABLE_CONTEXT, 12'(attempt * 301));
+      join_none
+      wait (commands_sent != sent);
+      while (!request_done) begin
+        axi_read(REG_STATUS, value, response);
+        if (!request_done) begin
+          answered++;
+          busy += int'(value[1]);
+        end
+      end
+      register_check(REG_STATUS, 32'h1, 32'h3);
+    end
+    $display("%0d STATUS reads answered during table requests, %0d of them busy", answered, busy);
+    if (answered == 0)
+      fail("no register read was answered while a table request was outstanding");
+    else if (busy != answered)
+      fail("STATUS.busy read 0 while a table request was outstanding");
+  endtask
+
+  task automatic test_regs();
+    int response;
+    egress_mode = 1;
+    axi_random = 1'b1;
+    axi_write(REG_TBL_CMD, 32'h0, response);
+    check_sweep_request(response, "table request in the first cycle after reset");
+    run_segment(1);
+    run_segment(2);
+    check_busy_reads();
+    run_segment(3);
+  endtask
+
+  // core reset
+  logic [127:0] spare_value;
+  int spare_response = -1;
+  longint spare_sent_cycle = 0;
+  bit segment_done = 1'b0;
+
+  task automatic spare_write(input int table_id, input logic [11:0] index, input logic [127:0] value);
+    int response;
+    table_write(table_id, index, value, response);
+    spare_response = response;
+  endtask
+
+  task automatic segment_thread(input int label);
+    run_segment(label);
+    segment_done = 1'b1;
+  endtask
+
+  localparam int CUT_CORE = 0;
+  localparam int CUT_REGISTER = 1;
+  localparam int CUT_BOTH = 2;
+
+  // an OKAY write was done, one cut by a core reset may have been done, and
+  // one cut by a register reset alone completes in the core
+  task automatic check_cut_write(input logic [127:0] value, input logic [127:0] written, input logic [127:0] mask,
+                                 input int cut);
+    logic [127:0] now = value & mask;
+    bit is_new = now === (written & mask);
+    bit is_old = now === (spare_value & mask);
+    string answer = "none";
+    string outcome = "not done";
+    if (spare_response == RESP_OKAY)
+      answer = "OKAY";
+    if (spare_response == RESP_SLVERR)
+      answer = "SLVERR";
+    if (is_new)
+      outcome = "done";
+    $display("reset %0d cycles after a table write was sent: answer %s, write %s", reset_cycle - spare_sent_cycle,
+             answer, outcome);
+    if (cut == CUT_CORE && spare_response != RESP_OKAY && spare_response != RESP_SLVERR)
+      fail($sformatf("table write around a core reset answered %0d", spare_response));
+    if ((spare_response == RESP_OKAY || cut == CUT_REGISTER) && !is_new)
+      fail($sformatf("table write (answer %0d) around a reset was not done: %032h, not %032h", spare_response, now,
+                     written & mask));
+    else if (!is_new && !is_old)
+      fail($sformatf("table write cut by a reset left %032h, neither the old %032h nor the new %032h", now,
+                     spare_value & mask, written & mask));
+    spare_value = value;
+  endtask
+
+  task automatic first_access_after_core_reset();
+    logic [31:0] value;
+    int response;
+    axi_read(REG_STATUS, value, response);
+    check_response(response, RESP_OKAY, "STATUS read after core reset");
+    if (cycle - core_release_cycle < SWEEP_CYCLES && value[0])
+      fail("STATUS.ready set before the FDB sweep could end");
+    table_request(TABLE_CONTEXT, 1'b0, 12'(SPARE_SESSION), response);
+    check_sweep_request(response, "table request during the FDB sweep");
+  endtask
+
+  task automatic test_core_reset();
+    logic [127:0] value;
+    logic [127:0] written;
+    logic [1:0] status;
+    int response;
+    int sent;
+    egress_mode = 1;
+    axi_random = 1'b1;
+    run_segment(1);
+    table_read(TABLE_CONTEXT, 12'(SPARE_SESSION), spare_value, status, response);
+    check_response(response, RESP_OKAY, "spare context read");
+    for (int iteration = 0; iteration < 16; iteration++) begin
+      spare_response = -1;
+      segment_done = 1'b0;
+      written = spare_value ^ 128'(32'(iteration + 1) << 24);
+      if (iteration == 0) begin
+        run_segment(10 + iteration);
+        // every root gate closes after 16 idle cycles
+        wait_drain(20000);
+        repeat (300) @(negedge clk);
+        assert_reset(1'b1, 1'b0, 1'b1);
+        table_request(TABLE_CONTEXT, 1'b0, 12'(SPARE_SESSION), response);
+        check_response(response, RESP_SLVERR, "table request during core reset");
+      end else begin
+        sent = commands_sent;
+        fork
+          spare_write(TABLE_CONTEXT, 12'(SPARE_SESSION), written);
+        join_none
+        repeat ($urandom_range(0, 16)) @(negedge clk);
+        run_segment(10 + iteration);
+        wait (commands_sent != sent);
+        spare_sent_cycle = command_cycle;
+        repeat (iteration - 1) @(negedge clk);
+        assert_reset(1'b1, 1'b0, 1'b0);
+      end
+      fork
+        segment_thread(40 + iteration);
+      join_none
+      release_reset(iteration == 0 ? 60 : 8);
+      first_access_after_core_reset();
+      wait (segment_done);
+      if (iteration > 0) begin
+        wait (spare_response != -1);
+        table_read(TABLE_CONTEXT, 12'(SPARE_SESSION), value, status, response);
+        check_cut_write(value, written, 128'hffffffff, CUT_CORE);
+      end
+    end
+  endtask
+
+  // register reset
+  localparam logic [11:0] SPARE_ENTRY = 12'h427;
+
+  // CTRL.enable is 0 three clk_reg edges after the reset, and ing_ready two cycles later
+  task automatic close_ingress_later();
+    repeat (12) @(negedge clk);
+    ingress_closed = 1'b1;
+  endtask
+
+  task automatic test_reg_reset();
+    logic [127:0] value;
+    logic [127:0] written;
+    logic [1:0] status;
+    logic [31:0] word;
+    int response;
+    int sent;
+    egress_mode = 1;
+    axi_random = 1'b1;
+    run_segment(1);
+    table_read(TABLE_FDB, SPARE_ENTRY, spare_value, status, response);
+    for (int iteration = 0; iteration < 28; iteration++) begin
+      segment_done = 1'b0;
+      spare_response = -1;
+      written = {8'h0, 35'h0, 4'($urandom), 1'b0, 1'b1, 11'($urandom), 8'($urandom), 12'($urandom), $urandom,
+                 16'($urandom)};
+      sent = commands_sent;
+      fork
+        spare_write(TABLE_FDB, SPARE_ENTRY, written);
+      join_none
+      repeat ($urandom_range(0, 24)) @(negedge clk);
+      fork
+        segment_thread(10 + iteration);
+      join_none
+      wait (commands_sent != sent);
+      spare_sent_cycle = command_cycle;
+      repeat (iteration) @(negedge clk);
+      assert_reset(1'b0, 1'b1, 1'b0);
+      fork
+        close_ingress_later();
+      join_none
+      release_reset(8);
+
+      // the first access must see its own data, not a stale table completion
+      register_read(REG_ID, word);
+      if (word !== 32'h45420100)
+        fail($sformatf("first read after the register reset returned %08h, not the ID", word));
+      register_check(REG_CTRL, 32'h0, 32'h7);
+      ingress_must_idle = 1'b1;
+      repeat (20) @(negedge clk);
+      ingress_must_idle = 1'b0;
+      ingress_closed = 1'b0;
+      register_write(REG_CTRL, 32'h5);
+      register_write(REG_IRQ_ENABLE, 32'h1f);
+
+      wait (spare_response != -1);
+      table_read(TABLE_FDB, SPARE_ENTRY, value, status, response);
+      check_response(response, RESP_OKAY, "FDB read after the register reset");
+      if (status != 2'd0)
+        fail($sformatf("FDB entry %03h read with status %0d", SPARE_ENTRY, status));
+      check_cut_write(value, written, {8'h0, {120{1'b1}}}, CUT_REGISTER);
+      wait (segment_done);
+    end
+  endtask
+
+  // both resets together
+  task automatic test_both_reset();
+    logic [127:0] value;
+    logic [127:0] written;
+    logic [1:0] status;
+    int response;
+    int sent;
+    egress_mode = 1;
+    axi_random = 1'b1;
+    run_segment(1);
+    table_read(TABLE_CONTEXT, 12'(SPARE_SESSION), spare_value, status, response);
+    for (int iteration = 0; iteration < 16; iteration++) begin
+      segment_done = 1'b0;
+      spare_response = -1;
+      written = spare_value ^ 128'(32'(iteration + 1) << 24);
+      sent = commands_sent;
+      fork
+        spare_write(TABLE_CONTEXT, 12'(SPARE_SESSION), written);
+      join_none
+      repeat ($urandom_range(0, 16)) @(negedge clk);
+      run_segment(10 + iteration);
+      wait (commands_sent != sent);
+      spare_sent_cycle = command_cycle;
+      repeat (iteration) @(negedge clk);
+      assert_reset(1'b1, 1'b1, 1'b0);
+      fork
+        segment_thread(40 + iteration);
+      join_none
+      release_reset(8);
+      wait (segment_done);
+      wait (spare_response != -1);
+      table_read(TABLE_CONTEXT, 12'(SPARE_SESSION), value, status, response);
+      check_cut_write(value, written, 128'hffffffff, CUT_BOTH);
+    end
+  endtask

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# usage: tb/run_bench.sh [test ...]
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build="$root/build/bench"
+tests=("$@")
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(workload flood long_list order ecc fdb regs core_reset reg_reset both_reset)
+fi
+
+cd "$root" || exit 1
+mkdir -p "$build"
+
+for tool in verilator python3; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "run_bench: $tool not found"
+    exit 1
+  fi
+done
+
+# the committed cases must be what the model writes
+python3 model/ebr_cases.py || { echo "run_bench: case generation failed"; exit 1; }
+if ! git diff --quiet -- tests/cases 2> /dev/null; then
+  echo "run_bench: note: tests/cases differs from the committed files"
+fi
+
+start=$(date +%s.%N)
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module ebr_tb -Itb -Mdir "$build/obj" -o ebr_tb \
+  tb/ebr_tb.sv rtl/*.v tb/models/fakeram_models.v tb/models/asap7_icg.v \
+  > "$build/build.log" 2>&1
+status=$?
+if [ $status -ne 0 ] || [ ! -x "$build/obj/ebr_tb" ]; then
+  tail -30 "$build/build.log"
+  echo "run_bench: build failed, see $build/build.log"
+  exit 1
+fi
+built=$(date +%s.%N)
+printf 'build: %.1f s\n' "$(awk "BEGIN{print $built - $start}")"
+
+failed=0
+for test in "${tests[@]}"; do
+  log="$build/run.$test.log"
+  began=$(date +%s.%N)
+  timeout 120 "$build/obj/ebr_tb" "+test=$test" +period_ns=1 > "$log" 2>&1
+  code=$?
+  ended=$(date +%s.%N)
+  last=$(grep -v -E '^- |^FIGURE |^$' "$log" | tail -1)
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-12s %s %6.2f s  %s\n' "$test" "$verdict" "$(awk "BEGIN{print $ended - $began}")" \
+    "$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
+  if [ $verdict = FAIL ]; then
+    grep -m 5 -E 'ERROR|BENCH FAIL|%Error|%Fatal' "$log" | sed 's/^/    /'
+  fi
+done
+
+printf 'total: %.1f s of runs, %d of %d failed\n' "$(awk "BEGIN{print $(date +%s.%N) - $built}")" "$failed" "${#tests[@]}"
+[ $failed -eq 0 ]
