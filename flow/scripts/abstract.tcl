@@ -1,0 +1,64 @@
+source [file dirname [info script]]/load.tcl
+
+# With several corners in one session every view gets the slow corner's
+# clock-to-output, which would hide hold misses at the top.
+if {[llength $corners] != 1} {
+    utl::error FLW 60 "abstract views are written one corner a session, not for $corners"
+}
+set corner [lindex $corners 0]
+set view_dir [file normalize $::env(VIEW_DIR)]
+file mkdir $view_dir
+
+load_stage 3_place
+
+# constraints without drivers
+# write_timing_model counts the clock port's driving cell into every arc,
+# so the view is timed from a copy of the level's SDC without them.
+set in [open $sdc_file]
+set lines [split [read $in] \n]
+close $in
+set kept {}
+set dropped 0
+foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+        if {[string match {*\\} [string trimright $line]]} {
+            utl::error FLW 61 "$sdc_file: a set_driving_cell that runs on to the next line cannot be left out"
+        }
+        incr dropped
+        continue
+    }
+    lappend kept $line
+}
+set view_sdc $view_dir/${level}_${corner}.sdc
+set out [open $view_sdc w]
+puts $out [join $kept \n]
+close $out
+utl::report "$level: $dropped set_driving_cell lines left out of the view's constraints"
+source $view_sdc
+
+# timing view
+estimate_parasitics -placement
+# the model must not carry the source latency, which the top adds itself
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_${corner} -cell_name $level $view_dir/${level}_${corner}.lib
+
+# physical view
+# It is the same at every corner and is written with the slow view. Every
+# layer that holds a shape is blocked whole, so the top routes over the
+# partition only on the layers above its own.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
+
+# scan summary
+# The chains are cut into equal stripes of the scan flops, so their count
+# and the number of chains give every chain's length to the top.
+set scan_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set out [open $view_dir/$level.scan w]
+puts $out "flops $scan_flops chains $scan_chains"
+close $out

@@ -1,0 +1,147 @@
+flow_goal := $(.DEFAULT_GOAL)
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build
+RTL_DIR ?= rtl
+NUM_CORES ?= 6
+OPENROAD ?= openroad
+YOSYS ?= yosys
+SIGNOFF ?= signoff
+
+# the platform's list is replaced on the command line, so it is repeated
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# RTL parameters for trial synthesis, the RTL's default when empty
+PENDING_DEPTH ?=
+ebr_bank_parameters = $(if $(PENDING_DEPTH),PENDING_DEPTH=$(PENDING_DEPTH))
+
+flow_scripts := flow/scripts/load.tcl
+
+# content stamp
+# A stage's .sum file lists the sha256 sums of its inputs ($(1)) and the
+# settings passed to it ($(2)). It is rewritten only when that list changes,
+# so a stage reruns on a change of content, never on a file date alone.
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# run one OpenROAD stage: $(1) level, $(2) stage, $(3) script
+define flow_openroad
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	  /usr/bin/time -f '$(2): %e s, %M kB' -o $(FLOW_BUILD)/$(1)/logs/$(2).time \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(3) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@cat $(FLOW_BUILD)/$(1)/logs/$(2).time
+endef
+
+define flow_level
+$(1)_dir := $(FLOW_BUILD)/$(1)
+$(1)_orfs := $(FLOW_BUILD)/$(1)/orfs
+$(1)_inputs := flow/$(1)/settings.tcl constraints/$(1).sdc $(flow_scripts)
+
+$(FLOW_BUILD)/$(1)/rtl.list: flow-force
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) RTL_DIR=$(RTL_DIR) RTL_LIST=$$@.new $(YOSYS) -q -c flow/scripts/rtl_files.tcl 2> /dev/null \
+	  || { echo "$(1): the RTL in $(RTL_DIR) does not elaborate"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_BUILD)/$(1)/1_synth.sum: $(FLOW_BUILD)/$(1)/rtl.list flow-force
+	$$(call flow_stamp,$$$$(cat $$<) flow/$(1)/config.mk constraints/$(1).sdc,$$($(1)_parameters) dont_use=$(SYNTH_DONT_USE))
+
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.sum
+	rm -rf $$($(1)_orfs)
+	@mkdir -p $$($(1)_dir)/logs
+	/usr/bin/time -f '1_synth: %e s, %M kB' -o $$($(1)_dir)/logs/1_synth.time \
+	  $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk ebr_build=$(abspath $(FLOW_BUILD)/$(1)) \
+	  WORK_HOME=$(abspath $$($(1)_orfs)) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' $$($(1)_parameters) synth > $$($(1)_dir)/logs/1_synth.log 2>&1 \
+	  || { tail -n 30 $$($(1)_dir)/logs/1_synth.log; exit 1; }
+	cp $$($(1)_orfs)/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp $$($(1)_orfs)/reports/asap7/$(1)/base/synth_stat.txt $$($(1)_dir)/1_synth_stat.txt
+	@cat $$($(1)_dir)/logs/1_synth.time
+
+$(FLOW_BUILD)/$(1)/1_scan.sum: $(FLOW_BUILD)/$(1)/1_synth.v flow-force
+	$$(call flow_stamp,$$< $$($(1)_inputs) flow/scripts/scan.tcl)
+
+$(FLOW_BUILD)/$(1)/1_scan.odb: $(FLOW_BUILD)/$(1)/1_scan.sum
+	$$(call flow_openroad,$(1),1_scan,flow/scripts/scan.tcl)
+
+$(FLOW_BUILD)/$(1)/2_1_floorplan.sum: $(FLOW_BUILD)/$(1)/1_scan.odb flow-force
+	$$(call flow_stamp,$$< $$($(1)_inputs) flow/scripts/floorplan.tcl)
+
+$(FLOW_BUILD)/$(1)/2_1_floorplan.odb: $(FLOW_BUILD)/$(1)/2_1_floorplan.sum
+	$$(call flow_openroad,$(1),2_1_floorplan,flow/scripts/floorplan.tcl)
+
+$(FLOW_BUILD)/$(1)/2_2_macros.sum: $(FLOW_BUILD)/$(1)/2_1_floorplan.odb flow-force
+	$$(call flow_stamp,$$< $$($(1)_inputs) flow/scripts/macros.tcl)
+
+$(FLOW_BUILD)/$(1)/2_2_macros.odb: $(FLOW_BUILD)/$(1)/2_2_macros.sum
+	$$(call flow_openroad,$(1),2_2_macros,flow/scripts/macros.tcl)
+
+$(FLOW_BUILD)/$(1)/2_3_pins.sum: $(FLOW_BUILD)/$(1)/2_2_macros.odb flow-force
+	$$(call flow_stamp,$$< $$($(1)_inputs) flow/scripts/pins.tcl)
+
+$(FLOW_BUILD)/$(1)/2_3_pins.odb: $(FLOW_BUILD)/$(1)/2_3_pins.sum
+	$$(call flow_openroad,$(1),2_3_pins,flow/scripts/pins.tcl)
+
+$(FLOW_BUILD)/$(1)/2_4_pdn.sum: $(FLOW_BUILD)/$(1)/2_3_pins.odb flow-force
+	$$(call flow_stamp,$$< $$($(1)_inputs) flow/scripts/pdn.tcl)
+
+$(FLOW_BUILD)/$(1)/2_4_pdn.odb: $(FLOW_BUILD)/$(1)/2_4_pdn.sum
+	$$(call flow_openroad,$(1),2_4_pdn,flow/scripts/pdn.tcl)
+
+$(FLOW_BUILD)/$(1)/3_1_global_place.sum: $(FLOW_BUILD)/$(1)/2_4_pdn.odb flow-force
+	$$(call flow_stamp,$$< $$($(1)_inputs) flow/scripts/global_place.tcl flow/scripts/stitch.tcl)
+
+$(FLOW_BUILD)/$(1)/3_1_global_place.odb: $(FLOW_BUILD)/$(1)/3_1_global_place.sum
+	$$(call flow_openroad,$(1),3_1_global_place,flow/scripts/global_place.tcl)
+
+$(FLOW_BUILD)/$(1)/3_place.sum: $(FLOW_BUILD)/$(1)/3_1_global_place.odb flow-force
+	$$(call flow_stamp,$$< $$($(1)_inputs) flow/scripts/place.tcl)
+
+$(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/3_place.sum
+	$$(call flow_openroad,$(1),3_place,flow/scripts/place.tcl)
+endef
+
+$(foreach level,ebr_bank ebr_repl ebr_top,$(eval $(call flow_level,$(level))))
+
+# floorplan and scan targets
+check_floorplan = LEVEL=$(1) ODB=$(2) SETTINGS=flow/$(1)/settings.tcl \
+	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+.PHONY: bank-synth bank-floorplan bank-place repl-synth repl-floorplan repl-place
+.PHONY: check-floorplan early-bank early-repl ci-flow flow-tests flow-force
+
+bank-synth: $(FLOW_BUILD)/ebr_bank/1_synth.v
+bank-floorplan: $(FLOW_BUILD)/ebr_bank/2_4_pdn.odb
+bank-place: $(FLOW_BUILD)/ebr_bank/3_place.odb
+repl-synth: $(FLOW_BUILD)/ebr_repl/1_synth.v
+repl-floorplan: $(FLOW_BUILD)/ebr_repl/2_4_pdn.odb
+repl-place: $(FLOW_BUILD)/ebr_repl/3_place.odb
+
+check-floorplan: $(FLOW_BUILD)/ebr_bank/3_place.odb $(FLOW_BUILD)/ebr_repl/3_place.odb
+	$(call check_floorplan,ebr_bank,$(FLOW_BUILD)/ebr_bank/3_place.odb)
+	$(call check_floorplan,ebr_repl,$(FLOW_BUILD)/ebr_repl/3_place.odb)
+
+# constraints and taps of the placed partitions
+early-bank: $(FLOW_BUILD)/ebr_bank/3_place.odb
+	$(SIGNOFF) run signoff/ebr_bank.toml --early $< --out build/signoff_early_bank -j $(NUM_CORES)
+
+early-repl: $(FLOW_BUILD)/ebr_repl/3_place.odb
+	$(SIGNOFF) run signoff/ebr_repl.toml --early $< --out build/signoff_early_repl -j $(NUM_CORES)
+
+# the main partition through global placement, as CI runs it
+ci-flow: $(FLOW_BUILD)/ebr_bank/3_1_global_place.odb
+	$(call check_floorplan,ebr_bank,$<)
+
+# the floorplan check must reject a wrong setting
+flow-tests: $(FLOW_BUILD)/ebr_bank/3_1_global_place.odb
+	tests/flow/check_floorplan_bad.sh $<
+
+.DELETE_ON_ERROR:
+
+.DEFAULT_GOAL := $(flow_goal)
