@@ -1,5 +1,5 @@
 module ebr_bank #(
-  parameter PENDING_DEPTH = 8
+  parameter PENDING_DEPTH = 4
 ) (
   input            clk,
   input            rst_n,

@@ -119,7 +119,7 @@ module ebr_classifier (
       2'd0: vlan = s2_default_vlan;
       2'd1: vlan = s2_outer_present ? s2_outer_vid : s2_default_vlan;
       2'd2: vlan = s2_inner_present ? s2_inner_vid : s2_default_vlan;
-      default: vlan = s2_outer_vid;
+      default: vlan = s2_outer_present ? s2_outer_vid : s2_default_vlan;
     endcase
   end
 
