@@ -1,0 +1,25 @@
+PENDING_DEPTH ?= 4
+
+.DEFAULT_GOAL := all
+
+include mk/flow.mk
+include mk/model.mk
+
+.PHONY: all ci bench unit
+
+all: bank-place repl-place
+
+# the test command of the README
+ci:
+	bash scripts/ci.sh
+
+# top-level bench with Verilator, every run
+bench:
+	bash tb/run_bench.sh
+
+# unit benches of the partitions and the control units
+unit:
+	bash tb/unit/run_bank.sh
+	bash tb/unit/run_repl.sh
+	bash tb/unit/run_ctrl.sh
+	bash tb/unit/run_top_smoke.sh

@@ -1,0 +1,44 @@
+Runs
+====
+
+Every run that reached a stage or decided something is listed here. Slack
+is at the slow corner (SS) with 5% derates on cells and nets, 10% on the
+SRAM macros and 30 ps setup uncertainty; before clock tree synthesis the
+clocks are ideal, so hold is not judged. Overflow is the global router's,
+and no run has reached global routing yet. Area is the standard-cell area
+with taps, macros apart.
+
+Placement runs
+--------------
+
+===  ==========  =======================  ===========  ======  =====  ====  ========  ===  ============  ========
+run  level       commit                   stage        WNS     TNS    hold  overflow  DRC  cells         area um2
+===  ==========  =======================  ===========  ======  =====  ====  ========  ===  ============  ========
+P1   ebr_bank    before 6039a26, depth 8  placement    +38     0      n/a   n/a       n/a  28,369        3,903
+P2   ebr_bank    before 6039a26, depth 4  placement    +30     0      n/a   n/a       n/a  21,847        3,093
+P3   ebr_bank    6039a26 (depth 4)        placement    +55     0      n/a   n/a       n/a  21,490        3,292
+P4   ebr_repl    6039a26                  placement    +196    0      n/a   n/a       n/a  5,770         872
+===  ==========  =======================  ===========  ======  =====  ====  ========  ===  ============  ========
+
+WNS and TNS in ps. P1 and P2 ran on working copies of the bank RTL before
+its depth was committed. P3 and P4 rebuild from commit 6039a26 with
+``make bank-place`` and ``make repl-place``.
+
+Bench and mutant runs
+---------------------
+
+===  ==================================  =======================  ==========================================
+run  what                                commit                   result
+===  ==================================  =======================  ==========================================
+B0   bench, all runs, depth 8            dd1088f                  10 of 10 pass; header 2000, replica 1000
+B1   bench, all runs, depth 4            6039a26                  8 of 10 pass; fdb and reg_reset fail
+M1   mutants, ebr_bank, depth 8          dd1088f                  19 of 30 and 12 of 20 caught
+M2   mutants, ebr_top                    dd1088f                  22 of 30 caught; control bar met
+===  ==================================  =======================  ==========================================
+
+Records
+-------
+
+- ``bank_depth.rst``: the choice of ``PENDING_DEPTH`` from P1 and P2.
+- ``bench_depth4.rst``: the bench runs that failed at depth 4 (B1).
+- ``mutants_first.rst``: the first mutant runs (M1, M2) and the tests they called for.

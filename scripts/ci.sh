@@ -1,0 +1,45 @@
+#!/bin/bash
+# steps of the continuous integration run; every step runs, the summary counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s)"
+    tail -n 30 "$log"
+  fi
+  tail -n 1 "$log" | sed 's/^/      /'
+}
+
+# function checks at every level, mutants included
+for level in ebr_top ebr_bank ebr_repl; do
+  step "function_$level" signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/ci/function_$level
+done
+
+# bank through global placement, held to its floorplan and scan targets
+step flow_bank make ci-flow
+step early_ebr_bank signoff run signoff/ebr_bank.toml --early build/ebr_bank/3_1_global_place.odb --out build/ci/early_ebr_bank
+step floorplan_bad_input sh tests/flow/check_floorplan_bad.sh build/ebr_bank/3_1_global_place.odb
+
+# the other levels on their synthesized netlists
+step synth_ebr_repl make build/ebr_repl/1_synth.v
+step early_ebr_repl signoff run signoff/ebr_repl.toml --early build/ebr_repl/1_synth.v --out build/ci/early_ebr_repl
+step synth_ebr_top make build/ebr_top/1_synth.v
+step early_ebr_top signoff run signoff/ebr_top.toml --early build/ebr_top/1_synth.v --out build/ci/early_ebr_top
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,38 @@
+include = "signoff/ebr_bank.limits.toml"
+design = "designs/ebr_bank.json"
+
+[files]
+synth = "build/ebr_bank/1_synth.v"
+odb = "build/ebr_bank/6_final.odb"
+gds = "build/ebr_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ebr_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ebr_bank.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_models.v"]
+
+# partition ports are flops on both sides; the outside share is derived
+# from the top's floorplan (specification, First floorplan)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -1,0 +1,42 @@
+include = "signoff/ebr_repl.limits.toml"
+design = "designs/ebr_repl.json"
+
+[files]
+synth = "build/ebr_repl/1_synth.v"
+odb = "build/ebr_repl/6_final.odb"
+gds = "build/ebr_repl/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ebr_repl.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ebr_repl.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram_models.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_models.v"]
+
+# partition ports are flops on both sides; the outside share is derived
+# from the top's floorplan (specification, First floorplan)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
