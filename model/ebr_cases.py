@@ -12,8 +12,8 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ebr_model import (BROADCAST, Bridge, COUNTER_NAMES, TABLE_CONTEXT, TABLE_FDB, TABLE_HEAD,
-                       TABLE_NODE, bits, context_word, fdb_entry, fdb_key, fdb_place, head_word,
+from ebr_model import (BROADCAST, Bridge, COUNTER_NAMES, IRQ_UNCORRECTABLE, TABLE_CONTEXT, TABLE_FDB,
+                       TABLE_HEAD, TABLE_NODE, bits, context_word, fdb_entry, fdb_key, fdb_place, head_word,
                        header_word, node_word)
 
 OP_BEGIN = 0x01
@@ -22,9 +22,11 @@ OP_LABEL = 0x03
 OP_AXI_WRITE = 0x10
 OP_AXI_READ = 0x11
 OP_AXI_POLL = 0x12
+OP_AXI_SYNC = 0x13
 OP_TBL_WRITE = 0x20
 OP_TBL_READ = 0x21
 OP_FIND = 0x22
+OP_TBL_POLL = 0x23
 OP_HEADER = 0x30
 OP_DRAIN = 0x31
 OP_WAIT = 0x32
@@ -32,6 +34,13 @@ OP_IRQ = 0x33
 OP_NO_ACCEPT = 0x34
 OP_LDROP_MARK = 0x35
 OP_LDROP_CHECK = 0x36
+OP_TIME_MARK = 0x37
+OP_WAIT_UNTIL = 0x38
+OP_ECC_MARK = 0x39
+OP_ECC_CHECK = 0x3A
+OP_COUNT_MARK = 0x3B
+OP_EGRESS = 0x3C
+OP_WAIT_ACCEPTED = 0x3D
 
 MAGIC = 0xEB2CA5E0
 
@@ -40,9 +49,18 @@ FLAG_REPLICA_WINDOW = 0x04
 FLAG_PAIR_WINDOW = 0x08
 FLAG_ALTERNATIVE = 0x10
 
+# pending-write depth of the bank as built; the exact counts of the buffer
+# tests (scrub skips and learns dropped behind a table write) follow from it
+PENDING_DEPTH = 4
+
+LDROP_EXACT = 0x01
+LDROP_UNDER_AGING = 0x02
+LDROP_AT_MOST = 0x04
+
 FIND_PRESENT = 1
 FIND_ABSENT = 2
 FIND_COUNT = 3
+FIND_WAY = 4
 
 REG_ID = 0x00
 REG_CTRL = 0x04
@@ -79,6 +97,7 @@ class Case:
         self.next_handle = 1
         self.table_data = [None] * 4
         self.used_macs = set()
+        self.counter_base = None
         self.command(OP_BEGIN, b32=MAGIC)
 
     def command(self, op, flags=0, a16=0, b32=0, c32=0, d16=0, mask=0, data=0):
@@ -89,15 +108,19 @@ class Case:
         self.command(OP_LABEL, a16=number)
 
     # register accesses
-    def write(self, address, value, resp=RESP_OKAY):
-        self.command(OP_AXI_WRITE, a16=address, b32=value, d16=resp)
+    def write(self, address, value, resp=RESP_OKAY, wait=True):
+        self.command(OP_AXI_WRITE, flags=0 if wait else 2, a16=address, b32=value, d16=resp)
         if address == REG_CTRL and resp == RESP_OKAY:
             self.model.learn_enable = bool(value & CTRL_LEARN)
         if REG_TBL_DATA <= address < REG_TBL_DATA + 16:
             self.table_data[(address - REG_TBL_DATA) // 4] = value
 
-    def read(self, address, value, mask=0xFFFFFFFF, resp=RESP_OKAY):
-        self.command(OP_AXI_READ, a16=address, b32=value, c32=mask, d16=resp)
+    def read(self, address, value, mask=0xFFFFFFFF, resp=RESP_OKAY, wait=True):
+        self.command(OP_AXI_READ, flags=0 if wait else 2, a16=address, b32=value, c32=mask, d16=resp)
+
+    def sync(self):
+        """Waits for the accesses left running."""
+        self.command(OP_AXI_SYNC)
 
     def poll(self, address, value, mask, timeout=2000):
         self.command(OP_AXI_POLL, a16=address, b32=value, c32=mask, d16=timeout)
@@ -111,6 +134,13 @@ class Case:
     def wait(self, cycles):
         self.command(OP_WAIT, a16=cycles)
 
+    def mark_time(self):
+        self.command(OP_TIME_MARK)
+
+    def wait_until(self, cycles):
+        """Waits until the given cycle after the mark, and fails if it has passed."""
+        self.command(OP_WAIT_UNTIL, b32=cycles)
+
     def forget_table_data(self):
         self.table_data = [None] * 4
 
@@ -121,10 +151,22 @@ class Case:
         self.write(REG_AGE_PERIOD, 0)
         self.write(REG_CTRL, ctrl)
 
+    def mark_counters(self):
+        """Takes the counters as they stand as the base of later checks, after a
+        stretch whose counts depend on timing."""
+        self.command(OP_COUNT_MARK)
+        self.counter_base = dict(self.model.counters)
+
     def check_counters(self, skip=()):
         for index, name in enumerate(COUNTER_NAMES):
-            if name not in skip:
-                self.read(REG_COUNTERS + 4 * index, self.model.counters[name])
+            if name in skip:
+                continue
+            if self.counter_base is None:
+                self.read(REG_COUNTERS + 4 * index, self.model.counters[name], wait=False)
+            else:
+                value = (self.model.counters[name] - self.counter_base[name]) & 0xFFFFFFFF
+                self.command(OP_AXI_READ, flags=3, a16=REG_COUNTERS + 4 * index, b32=value, c32=0xFFFFFFFF)
+        self.sync()
 
     def check_irq_status(self):
         self.read(REG_IRQ_STATUS, self.model.irq_status, 0x1F)
@@ -160,11 +202,24 @@ class Case:
         self.command(OP_TBL_READ, flags=0 if check_status else 2, a16=table, b32=index,
                      d16=status, mask=mask, data=data & mask)
         self.forget_table_data()
+        if table == TABLE_FDB and status != 2:
+            self.table_data = [(data >> (32 * word)) & 0xFFFFFFFF for word in range(4)]
+
+    def table_poll(self, table, index, data, gap, tries):
+        """Reads a table word until it equals data, for a change that takes an unknown time."""
+        mask = (1 << TABLE_WIDTH[table]) - 1
+        self.command(OP_TBL_POLL, a16=table, b32=index, c32=gap, d16=tries, mask=mask, data=data & mask)
+        self.forget_table_data()
 
     def find(self, key, session=None, mode=FIND_PRESENT):
-        """Reads the four ways of a key's set: one copy, none, or at most one that is counted."""
+        """Reads the four ways of a key's set: one copy, none, or at most one that is counted.
+        FIND_WAY counts the copy too, and it must be in the way where the model holds it."""
         bank, set_index = fdb_place(key)
-        self.command(OP_FIND, flags=mode, a16=(bank << 10) | (set_index << 2),
+        way = 0
+        if mode == FIND_WAY:
+            entries = self.model.fdb[bank][set_index]
+            way = [bits(entry[0], 67, 0) == key and bits(entry[0], 79, 79) for entry in entries].index(True)
+        self.command(OP_FIND, flags=mode, a16=(bank << 10) | (set_index << 2) | way,
                      data=key | ((session or 0) << 68))
         self.forget_table_data()
 
@@ -250,7 +305,7 @@ class Case:
 
     def save(self):
         self.command(OP_END)
-        assert self.next_handle < 4096 and len(self.commands) <= 4096 and len(self.expected) <= 8192
+        assert self.next_handle < 4096 and len(self.commands) <= 16384 and len(self.expected) <= 8192
         os.makedirs(OUTPUT, exist_ok=True)
         with open(os.path.join(OUTPUT, self.name + ".cmd.hex"), "w") as stream:
             stream.write("// generated by model/ebr_cases.py, do not edit\n")
@@ -422,6 +477,23 @@ def flood():
         case.header(nine[index % 9], BROADCAST if index % 2 else case.mac(), case.mac(), gap=0)
     case.drain()
     case.check_counters()
+
+    # walks that end by their count, of one node and of three, queued behind
+    # each other so that every entry of the head buffer holds both kinds
+    case.label(6)
+    first = node
+    for offset in range(4):
+        case.table_write(TABLE_NODE, first + offset,
+                         node_word(1771 + 2 * offset, 1772 + 2 * offset, first + offset + 1, 0))
+    case.table_write(TABLE_NODE, first + 4, node_word(1790, None, first + 4, 1))
+    case.context(1770, 0x5A, 0, 5)
+    case.table_write(TABLE_HEAD, 0x5A, head_word(first, 1))
+    case.context(1780, 0x5B, 0, 6)
+    case.table_write(TABLE_HEAD, 0x5B, head_word(first, 3))
+    for index in range(24):
+        case.header(1770 if index % 2 else 1780, BROADCAST, case.mac(), gap=0)
+    case.drain()
+    case.check_counters()
     case.save()
 
 
@@ -446,6 +518,13 @@ def long_list():
     case.header(source, BROADCAST, source_mac, gap=0)
     case.header(other, source_mac, other_mac, gap=0)
     case.header(source, other_mac, source_mac, gap=0)
+    case.drain()
+
+    # walks of more than 512 nodes that end by their count, not by a flag
+    for ni, session, first, count in ((0x61, 1001, 0, 600), (0x62, 1002, 100, 513)):
+        case.context(session, ni, 0, 600)
+        case.table_write(TABLE_HEAD, ni, head_word(first, count))
+        case.header(session, BROADCAST, case.mac(), gap=0)
     case.drain()
     case.check_counters()
     case.save()
@@ -531,6 +610,32 @@ def order():
         case.header(base, fast, case.mac(), gap=0)
     case.drain()
     case.check_counters()
+
+    # Every reorder entry with every kind of outcome. The egress is stopped
+    # while the 32 headers of a round take all 32 entries, in tag order.
+    case.label(4)
+    for round_index in range(4):
+        case.command(OP_EGRESS, a16=2)
+        for index in range(32):
+            kind = (index + round_index) % 4
+            session, mac = case.random.choice(world.stations)
+            tags = world.tags(session)
+            if kind == 0:
+                known = [station for station in world.known(session) if station[0] != session]
+                dst = case.random.choice(known)[1] if known else BROADCAST
+            elif kind == 1:
+                dst = mac
+            elif kind == 2:
+                session = invalid if index % 2 else instances[2][3][index % 5]
+                tags = {"outer": None, "inner": None}
+                dst = case.mac()
+            else:
+                dst = BROADCAST if index % 2 else case.mac()
+            case.header(session, dst, mac, gap=0, **tags)
+        case.command(OP_WAIT_ACCEPTED, b32=2000)
+        case.command(OP_EGRESS, a16=1)
+        case.drain()
+    case.check_counters()
     case.save()
 
 
@@ -550,10 +655,15 @@ def ecc():
     case.label(2)
     sender = members[0]
     ni, vlan = 0x81, 810
-    case.header(single, BROADCAST, case.mac(), gap=8)
-    case.header(single, BROADCAST, case.mac(), gap=8)
-    case.header(check_bit, BROADCAST, case.mac(), gap=8)
+    # a corrected word behind a clean or uncorrectable one and the reverse,
+    # so that a flag taken from the wrong header changes the count
     case.header(double, case.mac(), case.mac(), gap=8)
+    case.header(single, BROADCAST, case.mac(), gap=8)
+    case.header(sender, BROADCAST, case.mac(), gap=8)
+    case.header(check_bit, BROADCAST, case.mac(), gap=8)
+    case.header(single, BROADCAST, case.mac(), gap=8)
+    case.header(double, case.mac(), case.mac(), gap=8)
+    case.header(single, BROADCAST, case.mac(), gap=2)
     case.drain()
     case.check_counters()
     case.check_irq_status()
@@ -624,6 +734,108 @@ def ecc():
     case.table_read(TABLE_HEAD, 0x82)
     case.table_read(TABLE_NODE, 211)
     case.table_read(TABLE_NODE, 210)
+
+    # injected pairs whose positions differ in one bit, both ways round, so
+    # that a position bit taken wrong makes the two flips cancel. A clean
+    # write to the same way of another set follows each one, to show that no
+    # injection is left behind in the pending-write buffer.
+    case.label(7)
+    for bit in range(7):
+        for high_first in (0, 1):
+            step = 2 * bit + high_first
+            low = 0b0101010 & ~(1 << bit)
+            first, second = (low | (1 << bit), low) if high_first else (low, low | (1 << bit))
+            inject = 0x80 | first | 0x8000 | (second << 8)
+            bank, way = step % 4, (step // 4 + step) % 4
+            for set_index, damage in ((60 + step, inject), (90 + step, 0)):
+                index = (bank << 10) | (set_index << 2) | way
+                entry = fdb_entry(case.random.getrandbits(48), case.random.getrandbits(12), case.random.getrandbits(8),
+                                  case.random.getrandbits(11), valid=step & 1, static=step >> 1 & 1,
+                                  age=case.random.getrandbits(4), spare=case.random.getrandbits(35))
+                case.table_write(TABLE_FDB, index, entry, inject=damage)
+                case.table_read(TABLE_FDB, index)
+            if bit < 6:
+                low = 0b010101 & ~(1 << bit)
+                if bit == 5:
+                    low = 0b000110
+                first, second = (low | (1 << bit), low) if high_first else (low, low | (1 << bit))
+                session = 1500 + step
+                case.context(session, 0x81, step & 3, step, learn=step & 1, spare=case.random.getrandbits(8),
+                             inject=0x80 | first | 0x8000 | (second << 8))
+                case.table_read(TABLE_CONTEXT, session)
+                node = 900 + step
+                case.table_write(TABLE_NODE, node, node_word(step, 2047 - step, node ^ 0x155, step & 1,
+                                                             case.random.getrandbits(28)),
+                                 inject=0x80 | first | 0x8000 | (second << 8))
+                case.table_read(TABLE_NODE, node)
+            if bit < 5:
+                low = 0b01010 & ~(1 << bit)
+                first, second = (low | (1 << bit), low) if high_first else (low, low | (1 << bit))
+                head_ni = 0xC0 + step
+                case.table_write(TABLE_HEAD, head_ni, head_word(step * 37, step * 61, step & 1,
+                                                                case.random.getrandbits(9)),
+                                 inject=0x80 | first | 0x8000 | (second << 8))
+                case.table_read(TABLE_HEAD, head_ni)
+    case.check_counters()
+    case.check_irq_status()
+    case.clear_irq()
+
+    # every single-bit error of every way decoder, read back through the
+    # word that holds it, and every one of the context word
+    case.label(8)
+    for bank in range(4):
+        for way in range(4):
+            index = (bank << 10) | ((20 + way) << 2) | way
+            entry = fdb_entry(case.random.getrandbits(48), case.random.getrandbits(12), case.random.getrandbits(8),
+                              case.random.getrandbits(11), age=case.random.getrandbits(4),
+                              spare=case.random.getrandbits(35))
+            for position in range(120):
+                case.table_write(TABLE_FDB, index, entry, inject=0x80 | position)
+                case.table_read(TABLE_FDB, index, mask=0xFFFFFFFF << (32 * (position // 32)) & ((1 << 120) - 1))
+    session = 1600
+    word = context_word(0x5A, 2, 0xA5A, 1, 1, 0x96)
+    for position in range(39):
+        case.table_write(TABLE_CONTEXT, session, word, inject=0x80 | position)
+        case.table_read(TABLE_CONTEXT, session)
+    case.check_counters()
+    case.check_irq_status()
+    case.clear_irq()
+
+    # A scrub is skipped when its decision finds no free entry. With four
+    # entries, an aging step issued in one of the two cycles behind a lookup
+    # reserves all of them, so lookups during a scan skip some scrubs. Every read that sees
+    # the error either scrubs it or counts a skip, and each injected error is
+    # scrubbed once, so CORR_COUNT rises by the skips plus one per error.
+    case.label(9)
+    targets = []
+    for bank in range(4):
+        target = case.mac(bank, None, ni, vlan)
+        set_index = fdb_place(fdb_key(ni, vlan, target))[1]
+        targets.append((target, (bank << 10) | (set_index << 2) | 3))
+    case.write(REG_AGE_PERIOD, 300)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_LEARN | CTRL_AGING)
+    case.command(OP_ECC_MARK)
+    attempts = 16
+    for attempt in range(attempts):
+        target, index = targets[attempt % 4]
+        case.table_write(TABLE_FDB, index, fdb_entry(target, vlan, ni, members[3], static=1),
+                         inject=0x80 | (attempt * 37 + 5) % 128)
+        for repeat in range(4):
+            case.header(sender, target, 0x010000000000 | case.random.getrandbits(40), gap=repeat * 3)
+        case.drain(4)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_LEARN)
+    case.write(REG_AGE_PERIOD, 0)
+    case.wait(3000)
+    for target, index in targets:
+        case.table_read(TABLE_FDB, index, check_status=False)
+        case.table_read(TABLE_FDB, index)
+    least = 1 if PENDING_DEPTH == 4 else 0
+    case.command(OP_ECC_CHECK, b32=attempts, c32=least)
+
+    # the scans also read the ways left uncorrectable above
+    if any(way[1] == 2 for rows in case.model.fdb for ways in rows for way in ways):
+        case.model.irq_status |= IRQ_UNCORRECTABLE
+    case.check_irq_status()
     case.save()
 
 
@@ -684,6 +896,35 @@ def fdb():
         case.drain(4)
         case.find(fdb_key(ni, vlan, mac), mover)
 
+    # A station that moves while its first entry is still pending is written
+    # back from the merged copy. Keys and sessions mostly of ones, then
+    # mostly of zeros, carry every bit of the merge in both values.
+    node = world.next_node
+    pairs = ((0xEE, (2046, 2045)), (0x11, (1, 2)))
+    for pair_ni, pair in pairs:
+        for session in pair:
+            case.context(session, pair_ni, 1, 0x800 | pair_ni)
+        node = case.member_list(pair_ni, list(pair), node)
+    for pair_ni, pair in pairs:
+        ones = pair_ni == 0xEE
+        for bank in range(4):
+            for distance in range(1, 4):
+                vid = 0xFFF ^ (1 << (distance + 4 * bank) % 12) if ones else 1 << (distance + 4 * bank) % 12
+                while True:
+                    scatter = 0
+                    for _ in range(3):
+                        scatter |= 1 << case.random.randrange(48)
+                    mac = (0xFEFFFFFFFFFF & ~scatter) if ones else (scatter & ~(1 << 40))
+                    if mac and fdb_place(fdb_key(pair_ni, vid, mac))[0] == bank and mac not in case.used_macs:
+                        break
+                case.used_macs.add(mac)
+                tag = {"outer": 0x2000 | vid}
+                case.header(pair[0], BROADCAST, mac, gap=8, **tag)
+                case.header(pair[1], BROADCAST, mac, gap=distance, **tag)
+                case.drain(4)
+                case.find(fdb_key(pair_ni, vid, mac), pair[1], FIND_WAY)
+    world.next_node = node
+
     # back to back on one set
     for repeat in range(4):
         bank = repeat
@@ -743,23 +984,53 @@ def fdb():
         case.header(members[0], BROADCAST, mac, gap=20)
         case.header(members[1], mac, case.mac(), gap=distance, alternative=dropped)
         case.drain(4)
-    case.command(OP_LDROP_CHECK, flags=2)
+    case.command(OP_LDROP_CHECK, flags=LDROP_UNDER_AGING)
     case.write(REG_CTRL, CTRL_ENABLE | CTRL_LEARN)
     case.drain(400)
 
-    # every learned entry ages out, static ones stay
+    # ages read back after counted scans. A tick comes every AGE_PERIOD
+    # cycles, and the period is long enough for a scan of an idle bank to end
+    # well before the reads and for the reads to end before the next tick.
     case.label(6)
-    case.write(REG_AGE_PERIOD, 300)
+    case.wait(3000)
+    period = 5000
+    witness_ages = (6, 14, 0, 13)
+    witness_kinds = ((1, 15, 1), (1, 7, 1), (0, 3, 0), (1, 0, 1))
+    for bank in range(4):
+        for way in range(4):
+            age = witness_ages[(way + bank) % 4]
+            case.table_write(TABLE_FDB, (bank << 10) | (255 << 2) | way,
+                             fdb_entry(case.mac(), vlan, ni, members[way], age=age))
+            static, age, valid = witness_kinds[(way + bank) % 4]
+            case.table_write(TABLE_FDB, (bank << 10) | (254 << 2) | way,
+                             fdb_entry(case.mac(), vlan, ni, members[4 + way], valid=valid, static=static, age=age))
+    case.write(REG_AGE_PERIOD, period)
     case.write(REG_CTRL, CTRL_ENABLE | CTRL_LEARN | CTRL_AGING)
-    case.wait(12000)
+    case.mark_time()
+    for scan in range(1, 4):
+        case.wait_until(scan * period + 2000)
+        case.model.age_scan()
+        for bank in range(4):
+            for way in range(4):
+                case.table_read(TABLE_FDB, (bank << 10) | (255 << 2) | way)
+        case.wait_until(scan * period + period - 300)
+
+    # every learned entry ages out, static ones stay. The entry that started
+    # at age 0 in the last set of each bank is the youngest of its bank.
+    case.write(REG_AGE_PERIOD, 300)
+    for bank in range(4):
+        way = (2 - bank) % 4
+        index = (bank << 10) | (255 << 2) | way
+        entry = case.model.fdb[bank][255][way][0]
+        case.table_poll(TABLE_FDB, index, (entry & ~(1 << 79)) | (0xF << 81), gap=400, tries=120)
     case.write(REG_CTRL, CTRL_ENABLE | CTRL_LEARN)
     case.write(REG_AGE_PERIOD, 0)
     case.wait(3000)
-    for bank_rows in case.model.fdb:
-        for ways in bank_rows:
-            for way in ways:
-                if not bits(way[0], 80, 80):
-                    way[0] &= ~(1 << 79)
+    case.model.age_out()
+    for bank in range(4):
+        for set_index in (254, 255):
+            for way in range(4):
+                case.table_read(TABLE_FDB, (bank << 10) | (set_index << 2) | way)
     case.header(members[2], known[1][1], case.mac(), gap=8)
     case.header(members[2], statics[2], case.mac(), gap=8)
     case.drain()
@@ -788,8 +1059,8 @@ def fdb():
 
     case.command(OP_LDROP_MARK)
     for index, mac in enumerate(burst(24)):
-        case.find(fdb_key(ni, vlan, mac), members[index % 8], FIND_COUNT)
-    case.command(OP_LDROP_CHECK, flags=1, b32=24)
+        case.find(fdb_key(ni, vlan, mac), members[index % 8], FIND_WAY)
+    case.command(OP_LDROP_CHECK, flags=LDROP_EXACT, b32=24)
 
     case.write(REG_AGE_PERIOD, 40)
     case.write(REG_CTRL, CTRL_ENABLE | CTRL_LEARN | CTRL_AGING)
@@ -800,6 +1071,105 @@ def fdb():
     for index, mac in enumerate(stations):
         case.find(fdb_key(ni, vlan, mac), members[index % 8], FIND_COUNT)
     case.command(OP_LDROP_CHECK, b32=24)
+
+    # a learn never refreshes or moves a static entry, whatever its age
+    case.label(8)
+    case.mark_counters()
+    bank, set_index = 0, 202
+    pinned = [case.mac(bank, set_index, ni, vlan) for _ in range(4)]
+    for way, (mac, age) in enumerate(zip(pinned, (9, 1, 15, 4))):
+        case.station(members[way], mac, way, static=1, age=age)
+    case.header(members[0], BROADCAST, pinned[0], gap=8)
+    case.header(members[5], pinned[0], pinned[1], gap=8)
+    case.header(members[2], BROADCAST, pinned[2], gap=8)
+    case.header(members[6], pinned[3], pinned[3], gap=8)
+    case.drain()
+    for way in range(4):
+        case.table_read(TABLE_FDB, (bank << 10) | (set_index << 2) | way)
+
+    # a stored key one bit away from the lookup key never hits, in any bank,
+    # way and key bit. Every fifth lookup has its own key in way 3.
+    lonely = 1990
+    lonely_ni, lonely_vlan = 0x92, 0xABC
+    case.context(lonely, lonely_ni, 0, lonely_vlan, learn=0)
+    case.member_list(lonely_ni, [lonely], world.next_node)
+    for round_index in range(4 * 68):
+        bank = round_index % 4
+        mac = case.mac(bank, None, lonely_ni, lonely_vlan)
+        key = fdb_key(lonely_ni, lonely_vlan, mac)
+        set_index = fdb_place(key)[1]
+        for way in range(4):
+            near = key ^ (1 << ((round_index // 4 + 17 * way) % 68))
+            if way == 3 and round_index % 5 == 0:
+                near = key
+            session = lonely
+            while session == lonely:
+                session = case.random.getrandbits(11)
+            case.table_write(TABLE_FDB, (bank << 10) | (set_index << 2) | way,
+                             fdb_entry(bits(near, 47, 0), bits(near, 59, 48), bits(near, 67, 60), session))
+        case.header(lonely, mac, case.mac(), gap=0)
+        case.drain(2)
+    case.check_counters(skip=("ldrop",))
+
+    # learns behind a table write in a backlogged bank. Every header sends a
+    # lookup and a learn to one set, so the bank issues one request in two
+    # cycles and its queue fills. The table write reserves four entries for
+    # the three cycles up to its decision. With four entries in all, the
+    # request after it or the one after that is a learn and is dropped.
+    case.label(9)
+    least = 1 if PENDING_DEPTH == 4 else 0
+    for bank in range(4):
+        set_index = 150 + bank
+        holder = members[2 + bank]
+        target = case.mac(bank, set_index, ni, vlan)
+        moving = case.mac(bank, set_index, ni, vlan)
+        case.header(holder, BROADCAST, target, gap=8)
+        case.header(members[0], BROADCAST, moving, gap=8)
+        case.drain()
+        case.command(OP_LDROP_MARK)
+        for index in range(60):
+            case.header(members[index % 2], target, moving, gap=0)
+        other = 160 + bank
+        case.table_write(TABLE_FDB, (bank << 10) | (other << 2) | 3,
+                         fdb_entry(case.mac(), 0x5A5, 0xA5, 0x2AA, age=5, spare=case.random.getrandbits(35)))
+        case.drain()
+        case.command(OP_LDROP_CHECK, flags=LDROP_AT_MOST, b32=3, c32=least)
+        case.find(fdb_key(ni, vlan, moving), members[1])
+        case.table_read(TABLE_FDB, (bank << 10) | (other << 2) | 3)
+    case.check_counters(skip=("ldrop",))
+
+    # A learn that scrubs a corrected way and inserts into another one, with
+    # up to two learns of other sets just ahead of it, so that its writes
+    # take later pending entries. Each write must still reach its own way.
+    case.label(10)
+    case.mark_counters()
+    for bank in range(4):
+        for ahead in range(3):
+            for damaged in range(4):
+                mac = case.mac(bank, None, ni, vlan)
+                set_index = fdb_place(fdb_key(ni, vlan, mac))[1]
+                base = (bank << 10) | (set_index << 2)
+                for way in range(4):
+                    if way != damaged:
+                        case.table_write(TABLE_FDB, base | way, fdb_entry(case.mac(), vlan, ni, members[way], valid=0))
+                case.table_write(TABLE_FDB, base | damaged,
+                                 fdb_entry(case.mac(), case.random.getrandbits(12), case.random.getrandbits(8),
+                                           case.random.getrandbits(11), age=case.random.getrandbits(4)),
+                                 inject=0x80 | case.random.randrange(128))
+                earlier = []
+                while len(earlier) < ahead:
+                    other = case.mac(bank, None, ni, vlan)
+                    if fdb_place(fdb_key(ni, vlan, other))[1] != set_index:
+                        earlier.append(other)
+                for index, other in enumerate(earlier):
+                    case.header(members[4 + index], BROADCAST, other, gap=0)
+                case.header(members[7], BROADCAST, mac, gap=0)
+                case.drain(4)
+                case.find(fdb_key(ni, vlan, mac), members[7], FIND_WAY)
+                for index, other in enumerate(earlier):
+                    case.find(fdb_key(ni, vlan, other), members[4 + index], FIND_WAY)
+                case.table_read(TABLE_FDB, base | damaged)
+    case.check_counters(skip=("ldrop",))
     case.save()
 
 
@@ -812,17 +1182,33 @@ def registers():
         case.read(address, 0)
     case.read(REG_IRQ_STATUS, 0x10, 0x1F)
     case.check_counters()
-    for address, mask in ((REG_CTRL, 0x7), (REG_AGE_PERIOD, 0xFFFFFFFF), (REG_IRQ_ENABLE, 0x1F),
-                          (REG_ECC_INJECT, 0xFFFF), (REG_TBL_INDEX, 0xFFF), (REG_TBL_DATA, 0xFFFFFFFF),
-                          (REG_TBL_DATA + 4, 0xFFFFFFFF), (REG_TBL_DATA + 8, 0xFFFFFFFF),
-                          (REG_TBL_DATA + 12, 0xFFFFFFFF)):
+    writable = ((REG_CTRL, 0x7), (REG_AGE_PERIOD, 0xFFFFFFFF), (REG_IRQ_ENABLE, 0x1F), (REG_ECC_INJECT, 0xFFFF),
+                (REG_TBL_INDEX, 0xFFF), (REG_TBL_DATA, 0xFFFFFFFF), (REG_TBL_DATA + 4, 0xFFFFFFFF),
+                (REG_TBL_DATA + 8, 0xFFFFFFFF), (REG_TBL_DATA + 12, 0xFFFFFFFF))
+    for address, mask in writable:
         for value in (0xA5A5A5A5, 0x5A5A5A5A, 0xFFFFFFFF):
             case.write(address, value & mask)
             case.read(address, value & mask, mask)
         case.write(address, 0)
         case.read(address, 0, mask)
+
+    # the same with accesses left running, so that a response waits in the
+    # second entry of its output buffer, and with refused addresses between
+    unlisted = (0x001C, 0x002C, 0x0064, 0x0068, 0x0080, 0x0100, 0x1000, 0x8000, 0xFFFC)
+    for step, value in enumerate((0xA5A5A5A5, 0x5A5A5A5A, 0xFFFFFFFF, 0x0F0F0F0F, 0xF0F0F0F0, 0)):
+        for index, (address, mask) in enumerate(writable):
+            case.write(address, (value ^ (index * 0x01010101)) & mask, wait=False)
+            case.write(unlisted[(index + step) % len(unlisted)], value, RESP_SLVERR, wait=False)
+        case.sync()
+        for index, (address, mask) in enumerate(writable):
+            case.read(address, (value ^ (index * 0x01010101)) & mask, mask, wait=False)
+            case.read(unlisted[(index + step) % len(unlisted)], 0, 0xFFFFFFFF, RESP_SLVERR, wait=False)
+            case.read(REG_ID, 0x45420100, wait=False)
+        case.sync()
+    for address, mask in writable:
+        case.write(address, 0)
     case.forget_table_data()
-    for address in (0x001C, 0x002C, 0x0064, 0x0068, 0x0080, 0x0100, 0x1000, 0x8000, 0xFFFC):
+    for address in unlisted:
         case.read(address, 0, 0xFFFFFFFF, RESP_SLVERR)
         case.write(address, 0x12345678, RESP_SLVERR)
     case.read(REG_CTRL, 0, 0x7)
@@ -962,16 +1348,34 @@ def reg_reset():
     for owner, mac in zip(owners, busy):
         case.station(owner, mac)
     assert not bits(case.model.fdb[1][9][3][0], 79, 79)
-    for iteration in range(28):
-        case.label(10 + iteration)
-        for index in range(20):
-            if index % 4 == 3:
+
+    # The busy set keeps the bank's queue and its credits full, so that the
+    # table write waits at the crossbar when the register reset meets it.
+    def traffic():
+        for index in range(40):
+            if index % 8 == 7:
                 world.known_header(gap=0)
             else:
                 side = index // 2 % 2
                 case.header(owners[side], busy[1 - side], busy[side], gap=0)
         case.drain()
-        case.check_counters()
+
+    # Every learn here refreshes an entry of its own session at age 0, so a
+    # dropped learn changes nothing but LDROP_COUNT. Without a table write no
+    # learn may be dropped.
+    for repeat in range(3):
+        traffic()
+    case.check_counters()
+    case.command(OP_LDROP_MARK)
+
+    # A table write reserves four entries from its issue until its decision
+    # three cycles later, and the bank takes one request a cycle, so at most
+    # three learns can meet that reservation.
+    for iteration in range(28):
+        case.label(10 + iteration)
+        traffic()
+        case.check_counters(skip=("ldrop",))
+        case.command(OP_LDROP_CHECK, flags=LDROP_AT_MOST, b32=3 * (iteration + 1))
     case.save()
 
 

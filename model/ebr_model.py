@@ -1,8 +1,9 @@
 """Reference model of the Ethernet PDU session bridge.
 
 Headers are taken in arrival order, each one complete before the next, which
-is the order that the design must reproduce at its ports. Aging and the
-pending-write buffer are timing matters and are not modelled here.
+is the order that the design must reproduce at its ports. The pending-write
+buffer is a timing matter and is not modelled here. Aging is applied as whole
+scans, at the points where a case knows that a scan has ended.
 """
 
 KIND_UNICAST = 0
@@ -139,6 +140,7 @@ class Bridge:
         elif table == TABLE_FDB:
             flips = injected_state(inject, 128)
             bank, set_index, way = bits(index, 11, 10), bits(index, 9, 2), bits(index, 1, 0)
+            self.read_set(bank, set_index)
             self.fdb[bank][set_index][way] = [data & ((1 << 120) - 1), min(len(flips), 2)]
         elif table == TABLE_HEAD:
             flips = injected_state(inject, 32)
@@ -157,26 +159,40 @@ class Bridge:
         """Returns (data, status) as software sees them."""
         if table == TABLE_CONTEXT:
             data, state, flips = self.context[index]
+            if state == ECC_CORRECTED:
+                self.count("corr", IRQ_CORRECTED)
+            if state == ECC_UNCORRECTABLE:
+                self.count("uncorr", IRQ_UNCORRECTABLE)
             return data, state
         if table == TABLE_FDB:
             bank, set_index, way = bits(index, 11, 10), bits(index, 9, 2), bits(index, 1, 0)
             data, state = self.fdb[bank][set_index][way]
+            self.read_set(bank, set_index)
             return data, state
         if table == TABLE_HEAD:
             word = self.heads[index & 0xFF]
-            return word & 0x7FFFFFFF, 2 if parity(word) else 0
-        word = self.nodes[index & 0x3FF]
-        return word & ((1 << 63) - 1), 2 if parity(word) else 0
+        else:
+            word = self.nodes[index & 0x3FF]
+        if parity(word):
+            self.count("par", IRQ_PARITY)
+            return word & 0x7FFFFFFFFFFFFFFF, 2
+        return word & 0x7FFFFFFFFFFFFFFF, 0
 
     # forwarding database
-    def read_set(self, bank, set_index):
+    def read_set(self, bank, set_index, scrub_skipped=0):
+        """One read of a set: one corrected and one uncorrectable event at most, as a bank reports them."""
         ways = self.fdb[bank][set_index]
+        states = [way[1] for way in ways]
+        if ECC_CORRECTED in states:
+            self.count("corr", IRQ_CORRECTED)
+        if ECC_UNCORRECTABLE in states:
+            self.count("uncorr", IRQ_UNCORRECTABLE)
         for way in ways:
             if way[1] == ECC_CORRECTED:
-                self.count("corr", IRQ_CORRECTED)
-                way[1] = ECC_CLEAN
-            elif way[1] == ECC_UNCORRECTABLE:
-                self.count("uncorr", IRQ_UNCORRECTABLE)
+                if scrub_skipped:
+                    scrub_skipped -= 1
+                else:
+                    way[1] = ECC_CLEAN
         return ways
 
     @staticmethod
@@ -224,6 +240,27 @@ class Bridge:
         victim[0] = key | (session << 68) | (1 << 79)
         victim[1] = ECC_CLEAN
         return "insert"
+
+    # aging
+    def age_scan(self):
+        for bank in range(4):
+            for set_index in range(256):
+                for way in self.read_set(bank, set_index):
+                    if not self.way_valid(way) or bits(way[0], 80, 80):
+                        continue
+                    age = bits(way[0], 84, 81)
+                    if age == 15:
+                        way[0] &= ~(1 << 79)
+                    else:
+                        way[0] = (way[0] & ~(0xF << 81)) | ((age + 1) << 81)
+
+    def age_out(self):
+        """Every non-static entry after sixteen scans or more."""
+        for bank in self.fdb:
+            for ways in bank:
+                for way in ways:
+                    if self.way_valid(way) and not bits(way[0], 80, 80):
+                        way[0] = (way[0] & ~(1 << 79)) | (0xF << 81)
 
     # replication
     def walk(self, ni, source):
@@ -283,7 +320,7 @@ class Bridge:
         if mode == 3:
             if not outer_present:
                 self.count("drop")
-                return [descriptor(handle, session, 0, KIND_DROP, 1)]
+                return [descriptor(handle, session, vlan, KIND_DROP, 1)]
             vlan = bits(word, 118, 107)
 
         result = None

@@ -2,7 +2,7 @@
 
 module ebr_tb;
 
-  localparam int COMMAND_DEPTH = 4096;
+  localparam int COMMAND_DEPTH = 16384;
   localparam int EXPECT_DEPTH = 8192;
   localparam logic [31:0] CASE_MAGIC = 32'heb2ca5e0;
 
@@ -12,9 +12,11 @@ module ebr_tb;
   localparam logic [7:0] OP_AXI_WRITE = 8'h10;
   localparam logic [7:0] OP_AXI_READ = 8'h11;
   localparam logic [7:0] OP_AXI_POLL = 8'h12;
+  localparam logic [7:0] OP_AXI_SYNC = 8'h13;
   localparam logic [7:0] OP_TBL_WRITE = 8'h20;
   localparam logic [7:0] OP_TBL_READ = 8'h21;
   localparam logic [7:0] OP_FIND = 8'h22;
+  localparam logic [7:0] OP_TBL_POLL = 8'h23;
   localparam logic [7:0] OP_HEADER = 8'h30;
   localparam logic [7:0] OP_DRAIN = 8'h31;
   localparam logic [7:0] OP_WAIT = 8'h32;
@@ -22,6 +24,13 @@ module ebr_tb;
   localparam logic [7:0] OP_NO_ACCEPT = 8'h34;
   localparam logic [7:0] OP_LDROP_MARK = 8'h35;
   localparam logic [7:0] OP_LDROP_CHECK = 8'h36;
+  localparam logic [7:0] OP_TIME_MARK = 8'h37;
+  localparam logic [7:0] OP_WAIT_UNTIL = 8'h38;
+  localparam logic [7:0] OP_ECC_MARK = 8'h39;
+  localparam logic [7:0] OP_ECC_CHECK = 8'h3a;
+  localparam logic [7:0] OP_COUNT_MARK = 8'h3b;
+  localparam logic [7:0] OP_EGRESS = 8'h3c;
+  localparam logic [7:0] OP_WAIT_ACCEPTED = 8'h3d;
 
   localparam int FLAG_LATENCY = 1;
   localparam int FLAG_HEADER_WINDOW = 2;
@@ -31,6 +40,7 @@ module ebr_tb;
   localparam int FIND_PRESENT = 1;
   localparam int FIND_ABSENT = 2;
   localparam int FIND_COUNT = 3;
+  localparam int FIND_WAY = 4;
 
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CTRL = 16'h0004;
@@ -43,6 +53,9 @@ module ebr_tb;
   localparam logic [15:0] REG_TBL_STATUS = 16'h0028;
   localparam logic [15:0] REG_TBL_DATA = 16'h0030;
   localparam logic [15:0] REG_LDROP_COUNT = 16'h0050;
+  localparam logic [15:0] REG_CORR_COUNT = 16'h0054;
+  localparam logic [15:0] REG_SKIP_COUNT = 16'h005C;
+  localparam logic [15:0] REG_COUNTERS = 16'h0040;
 
   localparam int RESP_OKAY = 0;
   localparam int RESP_SLVERR = 2;

@@ -45,24 +45,34 @@
     axi_access(1'b0, address, 32'h0, data, response);
   endtask
 
-  // a transfer is seen on the falling edge after the rising edge that made it,
-  // from the values driven and sampled on the falling edge before
-  task automatic serve(input bit write);
+  // A transfer is seen on the falling edge after the rising edge that made it,
+  // from the values driven and sampled on the falling edge before. One process
+  // for each channel issues the accesses in order and another takes their
+  // responses in order. With axi_random the next access may be issued before
+  // the response of the one before it is taken.
+  int outstanding_id [2][$];
+  bit issuing [2] = '{1'b0, 1'b0};
+
+  function automatic void update_active(input bit write);
+    if (write)
+      axi_write_active = issuing[1] || outstanding_id[1].size() != 0;
+    else
+      axi_read_active = issuing[0] || outstanding_id[0].size() != 0;
+  endfunction
+
+  task automatic issue(input bit write);
     logic [15:0] address;
     logic [31:0] data;
     int id;
-    int response;
     int address_delay;
     int data_delay;
     bit address_done;
     bit data_done;
     logic address_ready_q;
     logic data_ready_q;
-    logic response_valid_q;
-    logic [1:0] response_q;
-    logic [31:0] read_q;
     forever begin
-      while (access_address[write].size() == 0 || !reg_rst_n || axi_abort)
+      while (access_address[write].size() == 0 || !reg_rst_n || axi_abort
+             || outstanding_id[write].size() >= (axi_random ? 2 : 1))
         @(negedge reg_clk);
       address = access_address[write].pop_front();
       data = access_data[write].pop_front();
@@ -73,33 +83,28 @@
       data_done = !write;
       address_ready_q = 1'b0;
       data_ready_q = 1'b0;
-      response_valid_q = 1'b0;
-      response_q = '0;
-      read_q = '0;
-      response = RESP_ABORTED;
-      if (write)
-        axi_write_active = 1'b1;
-      else
-        axi_read_active = 1'b1;
+      issuing[write] = 1'b1;
+      update_active(write);
       forever begin
         @(negedge reg_clk);
-        if (axi_abort)
+        if (axi_abort) begin
+          served_data[id] = 32'h0;
+          served_response[id] = RESP_ABORTED;
           break;
+        end
         if (write && s_axil_awvalid && address_ready_q)
           address_done = 1'b1;
         if (!write && s_axil_arvalid && address_ready_q)
           address_done = 1'b1;
         if (write && s_axil_wvalid && data_ready_q)
           data_done = 1'b1;
-        if ((write ? s_axil_bready : s_axil_rready) && response_valid_q) begin
-          if (!address_done || !data_done)
-            fail($sformatf("response to %04h before the access was taken", address));
-          response = response_q;
+        if (address_done && data_done) begin
+          if (write && address == REG_TBL_CMD) begin
+            command_cycle = cycle;
+            commands_sent++;
+          end
+          outstanding_id[write].push_back(id);
           break;
-        end
-        if (write && address == REG_TBL_CMD && address_done && data_done && (s_axil_awvalid || s_axil_wvalid)) begin
-          command_cycle = cycle;
-          commands_sent++;
         end
         if (write) begin
           s_axil_awvalid = !address_done && address_delay == 0;
@@ -107,19 +112,12 @@
           s_axil_wvalid = !data_done && data_delay == 0;
           s_axil_wdata = s_axil_wvalid ? data : $urandom;
           s_axil_wstrb = s_axil_wvalid ? 4'hf : 4'($urandom);
-          s_axil_bready = address_done && data_done ? response_ready() : 1'b0;
           address_ready_q = s_axil_awready;
           data_ready_q = s_axil_wready;
-          response_valid_q = s_axil_bvalid;
-          response_q = s_axil_bresp;
         end else begin
           s_axil_arvalid = !address_done && address_delay == 0;
           s_axil_araddr = s_axil_arvalid ? address : 16'($urandom);
-          s_axil_rready = address_done ? response_ready() : 1'b0;
           address_ready_q = s_axil_arready;
-          response_valid_q = s_axil_rvalid;
-          response_q = s_axil_rresp;
-          read_q = s_axil_rdata;
         end
         if (address_delay > 0)
           address_delay--;
@@ -129,23 +127,62 @@
       if (write) begin
         s_axil_awvalid = 1'b0;
         s_axil_wvalid = 1'b0;
-        s_axil_bready = 1'b0;
-        axi_write_active = 1'b0;
       end else begin
         s_axil_arvalid = 1'b0;
-        s_axil_rready = 1'b0;
-        axi_read_active = 1'b0;
       end
-      served_data[id] = response == RESP_ABORTED ? 32'h0 : read_q;
-      served_response[id] = response;
+      issuing[write] = 1'b0;
+      update_active(write);
+    end
+  endtask
+
+  task automatic respond(input bit write);
+    int id;
+    logic response_valid_q = 1'b0;
+    logic [1:0] response_q = '0;
+    logic [31:0] read_q = '0;
+    forever begin
+      @(negedge reg_clk);
+      if (axi_abort) begin
+        while (outstanding_id[write].size() != 0) begin
+          id = outstanding_id[write].pop_front();
+          served_data[id] = 32'h0;
+          served_response[id] = RESP_ABORTED;
+        end
+        response_valid_q = 1'b0;
+      end else if ((write ? s_axil_bready : s_axil_rready) && response_valid_q) begin
+        if (outstanding_id[write].size() == 0) begin
+          fail($sformatf("%s response taken with no access outstanding", write ? "write" : "read"));
+        end else begin
+          id = outstanding_id[write].pop_front();
+          served_data[id] = write ? 32'h0 : read_q;
+          served_response[id] = response_q;
+        end
+      end
+      update_active(write);
+      if (write) begin
+        s_axil_bready = outstanding_id[1].size() != 0 && !axi_abort ? response_ready() : 1'b0;
+        response_valid_q = s_axil_bvalid;
+        response_q = s_axil_bresp;
+      end else begin
+        s_axil_rready = outstanding_id[0].size() != 0 && !axi_abort ? response_ready() : 1'b0;
+        response_valid_q = s_axil_rvalid;
+        response_q = s_axil_rresp;
+        read_q = s_axil_rdata;
+      end
     end
   endtask
 
   initial
-    serve(1'b1);
+    issue(1'b1);
 
   initial
-    serve(1'b0);
+    issue(1'b0);
+
+  initial
+    respond(1'b1);
+
+  initial
+    respond(1'b0);
 
   // accesses that must succeed; an access cut by a register reset is repeated
   task automatic register_write(input logic [15:0] address, input logic [31:0] data);
@@ -194,7 +231,7 @@
   endtask
 
   task automatic table_read(input int table_id, input logic [11:0] index, output logic [127:0] data,
-                            output logic [1:0] status, output int response);
+                            output logic [1:0] status, output int response, input logic [3:0] words = 4'hf);
     logic [31:0] value;
     data = '0;
     status = 2'd3;
@@ -203,8 +240,9 @@
       return;
     register_read(REG_TBL_STATUS, value);
     status = value[1:0];
-    for (int word = 0; word < table_words(table_id); word++) begin
-      register_read(REG_TBL_DATA + 16'(4 * word), value);
-      data[32 * word +: 32] = value;
-    end
+    for (int word = 0; word < table_words(table_id); word++)
+      if (words[word]) begin
+        register_read(REG_TBL_DATA + 16'(4 * word), value);
+        data[32 * word +: 32] = value;
+      end
   endtask

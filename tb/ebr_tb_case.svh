@@ -3,6 +3,10 @@
   logic [63:0] expected [0:EXPECT_DEPTH-1];
   int ldrop_mark = 0;
   int found_total = 0;
+  longint time_mark = 0;
+  int corr_mark = 0;
+  logic [31:0] counter_mark [9] = '{default: '0};
+  int skip_mark = 0;
 
   function automatic void load_case();
     int index;
@@ -44,12 +48,14 @@
     logic [1:0] status;
     int response;
     for (int way = 0; way < 4; way++) begin
-      table_read(TABLE_FDB, word[491:480] | 12'(way), data, status, response);
+      table_read(TABLE_FDB, {word[491:482], 2'(way)}, data, status, response);
       check_response(response, RESP_OKAY, "FDB table read");
       if (status != 2'd0)
-        fail($sformatf("FDB table read of %03h status %0d", word[491:480] | 12'(way), status));
+        fail($sformatf("FDB table read of %03h status %0d", {word[491:482], 2'(way)}, status));
       if (data[79] && data[67:0] == key) begin
         copies++;
+        if (mode == FIND_WAY && way != int'(word[481:480]))
+          fail($sformatf("FDB key %017h is in way %0d, expected way %0d", key, way, word[481:480]));
         if (data[78:68] != session && mode != FIND_ABSENT)
           fail($sformatf("FDB key %017h in way %0d has session %0d, expected %0d", key, way, data[78:68], session));
         if (data[80] || data[119:85] != 0)
@@ -58,12 +64,46 @@
     end
     if (copies > 1)
       fail($sformatf("FDB key %017h is held in %0d ways of one set", key, copies));
-    if (mode == FIND_PRESENT && copies != 1)
+    if ((mode == FIND_PRESENT || mode == FIND_WAY) && copies != 1)
       fail($sformatf("FDB key %017h is missing", key));
     if (mode == FIND_ABSENT && copies != 0)
       fail($sformatf("FDB key %017h is still present", key));
-    if (mode == FIND_COUNT)
+    if (mode == FIND_COUNT || mode == FIND_WAY)
       found_total += copies;
+  endtask
+
+  // an access with flag 1 set is left running, and OP_AXI_SYNC waits for it
+  int accesses_pending = 0;
+
+  task automatic checked_write(input logic [511:0] word);
+    logic [15:0] address = word[495:480];
+    logic [31:0] value = word[479:448];
+    int response;
+    do
+      axi_write(address, value, response);
+    while (response == RESP_ABORTED);
+    check_response(response, int'(word[415:400]), $sformatf("write of %08h to %04h", value, address));
+    if (word[497])
+      accesses_pending--;
+  endtask
+
+  task automatic checked_read(input logic [511:0] word);
+    logic [15:0] address = word[495:480];
+    logic [31:0] wanted = word[479:448];
+    logic [31:0] mask = word[447:416];
+    logic [31:0] value;
+    int response;
+    do
+      axi_read(address, value, response);
+    while (response == RESP_ABORTED);
+    check_response(response, int'(word[415:400]), $sformatf("read of %04h", address));
+    if (word[496])
+      value -= counter_mark[(address - REG_COUNTERS) / 4];
+    if ((value & mask) !== (wanted & mask))
+      fail($sformatf("register %04h reads %08h, expected %08h under mask %08h%s", address, value, wanted, mask,
+                     word[496] ? " since the mark" : ""));
+    if (word[497])
+      accesses_pending--;
   endtask
 
   task automatic execute(input logic [511:0] word);
@@ -80,19 +120,28 @@
     int response;
     case (op)
       OP_AXI_WRITE: begin
-        do
-          axi_write(a16, b32, response);
-        while (response == RESP_ABORTED);
-        check_response(response, int'(d16), $sformatf("write of %08h to %04h", b32, a16));
+        if (flags[1]) begin
+          accesses_pending++;
+          fork
+            checked_write(word);
+          join_none
+        end else begin
+          checked_write(word);
+        end
       end
       OP_AXI_READ: begin
-        do
-          axi_read(a16, value, response);
-        while (response == RESP_ABORTED);
-        check_response(response, int'(d16), $sformatf("read of %04h", a16));
-        if ((value & c32) !== (b32 & c32))
-          fail($sformatf("register %04h reads %08h, expected %08h under mask %08h", a16, value, b32, c32));
+        if (flags[1]) begin
+          accesses_pending++;
+          fork
+            checked_read(word);
+          join_none
+        end else begin
+          checked_read(word);
+        end
       end
+      OP_AXI_SYNC:
+        while (accesses_pending != 0)
+          @(negedge clk);
       OP_AXI_POLL: begin
         int tries = 0;
         do begin
@@ -113,7 +162,9 @@
                        $sformatf("table %0d write at %03h", a16, b32[11:0]));
       end
       OP_TBL_READ: begin
-        table_read(int'(a16), b32[11:0], data, status, response);
+        // words outside the mask are not read
+        table_read(int'(a16), b32[11:0], data, status, response,
+                   {|mask[127:96], |mask[95:64], |mask[63:32], |mask[31:0]});
         check_response(response, flags[0] ? RESP_SLVERR : RESP_OKAY,
                        $sformatf("table %0d read at %03h", a16, b32[11:0]));
         if (!flags[1] && status != d16[1:0])
@@ -122,6 +173,19 @@
           fail($sformatf("table %0d read at %03h: %032h, expected %032h under mask %032h", a16, b32[11:0],
                          data, word[127:0], mask));
       end
+      OP_TBL_POLL: begin
+        int tries = 0;
+        do begin
+          if (tries > 0)
+            repeat (c32) @(negedge clk);
+          table_read(int'(a16), b32[11:0], data, status, response);
+          check_response(response, RESP_OKAY, $sformatf("table %0d read at %03h", a16, b32[11:0]));
+          tries++;
+        end while ((data & mask) !== (word[127:0] & mask) && tries < int'(d16));
+        if ((data & mask) !== (word[127:0] & mask))
+          fail($sformatf("table %0d read at %03h still gives %032h after %0d reads, waiting for %032h under mask %032h",
+                         a16, b32[11:0], data, tries, word[127:0], mask));
+      end
       OP_FIND: find_key(word);
       OP_HEADER: push_header(word[191:0], a16, b32, c32, flags, d16, word[271:256]);
       OP_DRAIN: begin
@@ -129,6 +193,24 @@
         repeat (a16) @(negedge clk);
       end
       OP_WAIT: repeat (a16) @(negedge clk);
+      OP_TIME_MARK: time_mark = cycle;
+      OP_EGRESS: egress_mode = int'(a16);
+      OP_WAIT_ACCEPTED: begin
+        int waited = 0;
+        while (ingress_data.size() != 0 && waited < int'(b32)) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (ingress_data.size() != 0)
+          fail($sformatf("%0d headers still not accepted after %0d cycles", ingress_data.size(), b32));
+      end
+      OP_WAIT_UNTIL: begin
+        if (cycle > time_mark + longint'(b32))
+          fail($sformatf("bench error: cycle %0d after the mark is already past, the commands before it took too long",
+                         b32));
+        while (cycle < time_mark + longint'(b32))
+          @(negedge clk);
+      end
       OP_IRQ: begin
         repeat (6) @(negedge reg_clk);
         if (irq !== a16[0])
@@ -144,6 +226,29 @@
         if (accepted_total != accepted_before)
           fail("a header was accepted while CTRL.enable is 0");
       end
+      OP_COUNT_MARK:
+        for (int index = 0; index < 9; index++)
+          register_read(REG_COUNTERS + 16'(4 * index), counter_mark[index]);
+      OP_ECC_MARK: begin
+        register_read(REG_CORR_COUNT, value);
+        corr_mark = value;
+        register_read(REG_SKIP_COUNT, value);
+        skip_mark = value;
+      end
+      OP_ECC_CHECK: begin
+        int corrected;
+        int skipped;
+        register_read(REG_CORR_COUNT, value);
+        corrected = int'(value) - corr_mark;
+        register_read(REG_SKIP_COUNT, value);
+        skipped = int'(value) - skip_mark;
+        $display("%0d single-bit errors: %0d reads corrected one, %0d scrubs skipped", b32, corrected, skipped);
+        if (corrected - skipped != int'(b32))
+          fail($sformatf("%0d single-bit errors were read %0d times with %0d scrubs skipped, so %0d were scrubbed",
+                         b32, corrected, skipped, corrected - skipped));
+        if (skipped < int'(c32))
+          fail($sformatf("%0d scrubs skipped, at least %0d expected", skipped, c32));
+      end
       OP_LDROP_MARK: begin
         register_read(REG_LDROP_COUNT, value);
         ldrop_mark = value;
@@ -152,7 +257,12 @@
       end
       OP_LDROP_CHECK: begin
         register_read(REG_LDROP_COUNT, value);
-        if (flags[1]) begin
+        if (flags[2]) begin
+          $display("%0d learns dropped, %0d to %0d allowed", value - ldrop_mark, c32, b32);
+          if (int'(value) - ldrop_mark < int'(c32) || int'(value) - ldrop_mark > int'(b32))
+            fail($sformatf("%0d learns dropped where %0d to %0d meet the reservation of a table write",
+                           int'(value) - ldrop_mark, c32, b32));
+        end else if (flags[1]) begin
           $display("%0d lookups missed a learn dropped under aging, %0d learns dropped", alternatives_taken,
                    value - ldrop_mark);
           if (int'(value) - ldrop_mark < alternatives_taken)

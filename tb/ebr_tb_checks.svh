@@ -371,6 +371,29 @@
                      cycle - core_release_cycle));
   end
 
+  // reg_clk is clk divided by two, high for half a clk period. The first
+  // cycle of a core reset may stretch one period to three clk periods.
+  realtime reg_clk_rise = -1.0;
+  longint reg_clk_stretch_cycle = -100;
+
+  always @(negedge rst_n)
+    reg_clk_stretch_cycle = cycle;
+
+  always @(posedge reg_clk) begin
+    realtime length;
+    realtime longest;
+    length = $realtime - reg_clk_rise;
+    longest = (cycle - reg_clk_stretch_cycle <= 6 ? 3.0 : 2.0) * period_ns;
+    if (monitors_on && reg_clk_rise >= 0.0 && (length < 2.0 * period_ns - 0.01 || length > longest + 0.01))
+      fail($sformatf("reg_clk period %0.2f ns, not twice the clk period", length));
+    reg_clk_rise = $realtime;
+  end
+
+  always @(negedge reg_clk)
+    if (monitors_on && reg_clk_rise >= 0.0 && ($realtime - reg_clk_rise > 0.5 * period_ns + 0.01
+                                                || $realtime - reg_clk_rise < 0.5 * period_ns - 0.01))
+      fail($sformatf("reg_clk high for %0.2f ns, not half a clk period", $realtime - reg_clk_rise));
+
   bit axi_settling = 1'b0;
   bit axi_write_active = 1'b0;
   bit axi_read_active = 1'b0;

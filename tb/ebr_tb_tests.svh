@@ -101,6 +101,7 @@
     repeat (40) @(negedge clk);
     egress_mode = 0;
     run_segment(5);
+    run_segment(6);
   endtask
 
   task automatic test_long_list();
@@ -112,22 +113,21 @@
   task automatic test_order();
     egress_mode = 1;
     axi_random = 1'b1;
-    run_segment(1);
-    run_segment(2);
-    run_segment(3);
+    for (int label = 1; label <= 4; label++)
+      run_segment(label);
   endtask
 
   task automatic test_ecc();
     egress_mode = 1;
     axi_random = 1'b1;
-    for (int label = 1; label <= 6; label++)
+    for (int label = 1; label <= 9; label++)
       run_segment(label);
   endtask
 
   task automatic test_fdb();
     egress_mode = 0;
     axi_random = 1'b1;
-    for (int label = 1; label <= 7; label++)
+    for (int label = 1; label <= 10; label++)
       run_segment(label);
   endtask
 
@@ -145,23 +145,34 @@
     request_done = 1'b1;
   endtask
 
-  // reads are answered while a table request is outstanding, and see it busy
+  // reads are answered while a table request is outstanding, and see it
+  // busy. A read counts when its response came before the write response of
+  // the request was first shown.
+  int bvalid_edges = 0;
+
+  always @(negedge reg_clk)
+    if (s_axil_bvalid)
+      bvalid_edges++;
+
   task automatic check_busy_reads();
     logic [31:0] value;
     int response;
     int sent;
+    int shown;
     int answered = 0;
     int busy = 0;
     for (int attempt = 0; attempt < 4; attempt++) begin
       request_done = 1'b0;
       sent = commands_sent;
       fork
-        request_thread(attempt[0] ? TABLE_FDB : TABLE_CONTEXT, 12'(attempt * 301));
+        request_thread(attempt[0] ? TABLE_FDB : TABLE_CONTEXT,
+                       attempt[0] ? 12'(attempt * 301) : 12'(attempt * 1023 / 2));
       join_none
       wait (commands_sent != sent);
+      shown = bvalid_edges;
       while (!request_done) begin
         axi_read(REG_STATUS, value, response);
-        if (!request_done) begin
+        if (bvalid_edges == shown) begin
           answered++;
           busy += int'(value[1]);
         end

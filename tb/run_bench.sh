@@ -1,16 +1,26 @@
 #!/usr/bin/env bash
 # usage: tb/run_bench.sh [test ...]
+# With no test named, every run listed in design.json is made with its plusargs.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="$root/build/bench"
-tests=("$@")
-if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload flood long_list order ecc fdb regs core_reset reg_reset both_reset)
-fi
 
 cd "$root" || exit 1
 mkdir -p "$build"
+
+runs=()
+if [ $# -eq 0 ]; then
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  if [ ${#runs[@]} -eq 0 ]; then
+    echo "run_bench: no runs found in design.json"
+    exit 1
+  fi
+else
+  for test in "$@"; do
+    runs+=("+test=$test")
+  done
+fi
 
 for tool in verilator python3; do
   if ! command -v "$tool" > /dev/null; then
@@ -40,10 +50,12 @@ built=$(date +%s.%N)
 printf 'build: %.1f s\n' "$(awk "BEGIN{print $built - $start}")"
 
 failed=0
-for test in "${tests[@]}"; do
+for run in "${runs[@]}"; do
+  test=$(echo "$run" | sed -e 's/^+test=//' -e 's/ +/,/g' -e 's/[ =]/_/g')
   log="$build/run.$test.log"
   began=$(date +%s.%N)
-  timeout 120 "$build/obj/ebr_tb" "+test=$test" +period_ns=1 > "$log" 2>&1
+  # shellcheck disable=SC2086
+  timeout 120 "$build/obj/ebr_tb" $run +period_ns=1 > "$log" 2>&1
   code=$?
   ended=$(date +%s.%N)
   last=$(grep -v -E '^- |^FIGURE |^$' "$log" | tail -1)
@@ -53,12 +65,12 @@ for test in "${tests[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-12s %s %6.2f s  %s\n' "$test" "$verdict" "$(awk "BEGIN{print $ended - $began}")" \
+  printf '%-22s %s %6.2f s  %s\n' "$test" "$verdict" "$(awk "BEGIN{print $ended - $began}")" \
     "$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
   if [ $verdict = FAIL ]; then
     grep -m 5 -E 'ERROR|BENCH FAIL|%Error|%Fatal' "$log" | sed 's/^/    /'
   fi
 done
 
-printf 'total: %.1f s of runs, %d of %d failed\n' "$(awk "BEGIN{print $(date +%s.%N) - $built}")" "$failed" "${#tests[@]}"
+printf 'total: %.1f s of runs, %d of %d failed\n' "$(awk "BEGIN{print $(date +%s.%N) - $built}")" "$failed" "${#runs[@]}"
 [ $failed -eq 0 ]
