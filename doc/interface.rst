@@ -152,6 +152,10 @@ extended with two zero bits to 70 bits, is cut into seven 10-bit chunks
 ``c[i] = key[10*i+9 : 10*i]``, each chunk is rotated left by ``i`` bits, and
 the seven are XORed. The bank is ``hash[1:0]`` and the set ``hash[9:2]``.
 
+Software must not write an FDB entry with a valid key that another way of
+the same set already holds. A table write changes only the addressed way,
+and a lookup of that key then hits the lower-numbered of the two ways.
+
 A lookup hits when a valid way of the set, read after the pending writes are
 merged and without an uncorrectable error, has the key. A learn of a key
 that hits with the same session sets the age to 0 (no write when it is 0
@@ -332,25 +336,35 @@ address  name              access  fields
 0x0048   ``FLOOD_COUNT``   RO      headers flooded
 0x004C   ``DROP_COUNT``    RO      drop descriptors sent
 0x0050   ``LDROP_COUNT``   RO      learns dropped, all banks
-0x0054   ``CORR_COUNT``    RO      corrected ECC errors (context and FDB)
-0x0058   ``UNCORR_COUNT``  RO      uncorrectable ECC errors (context and FDB)
-0x005C   ``SKIP_COUNT``    RO      scrubs skipped
+0x0054   ``CORR_COUNT``    RO      context or set reads with a corrected
+                                   error
+0x0058   ``UNCORR_COUNT``  RO      context or set reads with an
+                                   uncorrectable error
+0x005C   ``SKIP_COUNT``    RO      set reads with a skipped scrub
 0x0060   ``PAR_COUNT``     RO      list parity errors
 =======  ================  ======  ===========================================
 
 The counters are 32 bits, wrap, and are cleared by a core reset.
+``CORR_COUNT``, ``UNCORR_COUNT`` and ``SKIP_COUNT`` count one for each read
+of a context word or of an FDB set that has such an error, however many ways
+of the set have it. A write to a read-only register is ignored and answered
+OKAY.
 ``CTRL.enable`` is 0 after a register reset, so no header is accepted until
 software sets it. ``irq`` is high while any bit of ``IRQ_STATUS`` that is
 enabled is set.
 
-A table request is made by writing ``TBL_CMD``; the write response of that
-access is held until the request completes, so the master never polls. The
-data of a table write is taken from ``TBL_DATA0`` to ``TBL_DATA3`` (context:
+A table request is made by writing ``TBL_CMD``. Every write to ``TBL_CMD``
+starts a request, whatever ``s_axil_wstrb`` holds. The write response of
+that access is held until the request completes, so the master never polls.
+The data of a table write is taken from ``TBL_DATA0`` to ``TBL_DATA3`` (context:
 bits 31:0; FDB: the 120-bit entry; head: bits 30:0; node: bits 62:0), and
 the data of a table read is returned there, with its error status in
-``TBL_STATUS``. ``ECC_INJECT`` flips the enabled bits of the stored word of
+``TBL_STATUS``. The read data holds the data bits only, never the check or
+parity bits. ``ECC_INJECT`` flips the enabled bits of the stored word of
 the next table write (context: bits 38:0; FDB: bits 127:0; lists: the word
-with its parity) and its enables then return to 0. A request made while
+with its parity). Its enables return to 0 only when a table write request
+is sent to the table engine. A table read, or a write answered SLVERR
+because ``STATUS.core_ready`` is 0, leaves them set. A request made while
 ``STATUS.core_ready`` is 0 is answered SLVERR and changes no table. A
 request that is outstanding when a core reset acts is answered SLVERR too,
 but it may already have written the context or a list (see Ordering).

@@ -17,19 +17,23 @@ and the implementation plan behind it.
 Levels and units
 ----------------
 
-=====================  =========================  =========  =============  ========================
-level                  module (instances)         own cells  placed cells   SRAMs
-=====================  =========================  =========  =============  ========================
-top                    ``ebr_top``                13,000     13,000         1 x 2048x39
-bank partition         ``ebr_bank`` (``u_bank0``  20,000     80,000         4 x 256x128 each
+=====================  =========================  ================  =============  ========================
+level                  module (instances)         own cells         placed cells   SRAMs
+=====================  =========================  ================  =============  ========================
+top                    ``ebr_top``                28,000 to 33,000  not yet        1 x 2048x39
+bank partition         ``ebr_bank`` (``u_bank0``  about 22,400      4 x 21,490     4 x 256x128 each
                        to ``u_bank3``)
-replication partition  ``ebr_repl`` (``u_repl``)  19,000     19,000         1 x 256x32, 4 x 256x64
-total                                             52,000     about 112,000  22
-=====================  =========================  =========  =============  ========================
+replication partition  ``ebr_repl`` (``u_repl``)  5,779             5,770          1 x 256x32, 4 x 256x64
+total                                             56,000 to 61,000  120,000 to     22
+                                                                    125,000
+=====================  =========================  ================  =============  ========================
 
-The cell counts are planning estimates. They are replaced by the figures of
-the first synthesis, which are recorded with that run. The pending-write
-depth of a bank moves the bank's size most (see Bank pipeline).
+Own cells are synthesized counts. The bank's is for ``PENDING_DEPTH`` = 4
+and the top's is a Yosys count with the partitions as black boxes, which its
+placement has still to confirm. Placed cells come from run P3 for the bank
+and run P4 for the replication partition. The placed total takes the top at
+its synthesized count. The replication partition is far smaller than the
+19,000 cells first estimated, and its outline is set by its five SRAMs.
 
 The top contains the ingress register and skid buffer, the classifier
 (context read, SEC-DED correction, VLAN resolution, key and hash), the
@@ -54,24 +58,25 @@ cycle  stage                                                   level
 1      session context address at the SRAM                     top
 2      context read data, SEC-DED correction                   top
 3      VLAN resolution, key and hash, into the request         top
-       crossbar register in the strip
-4      ``req_*`` at the bank's ports, into its input register  bank
-5      request queue and arbiter, SRAM address register        bank
-6      address at the way SRAMs                                bank
-7      way read data, SEC-DED decode, pending-write match      bank
-8      merge, key compare and decision                         bank
-9      ``rsp_*`` output register                               bank
-10     ``rsp_*`` at the bank's ports, response crossbar        top
-11     reorder stage                                           top
-12     egress select, into the egress output buffer            top
+       crossbar queue
+4      queue head and slot choice, into the crossbar's send    top
+       register in the strip
+5      ``req_*`` at the bank's ports, into its input register  bank
+6      request queue and arbiter, SRAM address register        bank
+7      address at the way SRAMs                                bank
+8      way read data, SEC-DED decode, pending-write match      bank
+9      merge, key compare and decision                         bank
+10     ``rsp_*`` output register                               bank
+11     ``rsp_*`` at the bank's ports, response crossbar        top
+12     reorder stage                                           top
+13     egress select, into the egress output buffer            top
 =====  ======================================================  ======
 
-Without a bank conflict ``egr_valid`` of a unicast or a drop descriptor is
-first high in cycle 13. The limit is 16 cycles, and the three spare cycles
-may be taken by a registered SRAM output or a second wire stage where timing
-needs one. An idle bank raises ``rsp_valid`` at its ports six cycles after
-the request is first at its ``req_*`` ports (cycle 4 to cycle 10). A bank
-may take seven without a change at the top.
+On an idle block ``egr_valid`` of a unicast or a drop descriptor is first
+high in cycle 14, against the limit of 16. An idle bank raises ``rsp_valid``
+at its ports six cycles after a request is first at its ``req_*`` ports
+(cycle 5 to cycle 11). Under the workload the longest unicast latency is 15
+cycles (``+test=workload``, ``FIGURE unicast_latency_max 15``).
 
 The classifier starts at most one header every two cycles. The ingress skid
 buffer can take two headers in consecutive cycles, but the ingress sustains
@@ -110,32 +115,43 @@ write has been decided, which takes three cycles.
 
 Buffer space is reserved when a read is issued: one entry for a learn and
 four for an aging step or a table write. A scrub takes an entry at its
-decision. The buffer drains in cycles without a read, and drains take
-priority over reads while fewer than four entries are free. A learn issued
-with no free entry is dropped and counted, a scrub with no free entry is
-skipped and counted, and an aging step waits until four entries are free.
-Lookups are never dropped. A single-bit error is corrected and scrubbed back.
-A double-bit error reads as an invalid way and is counted.
+decision, and only if one is free after every reservation. The buffer
+drains in cycles without a read, and drains take priority over reads while
+fewer than four entries are free. A learn issued with no free entry is
+dropped and counted, a scrub with no free entry is skipped and counted, and
+an aging step waits until four entries are free. Lookups are never dropped.
+A single-bit error is corrected and scrubbed back. A double-bit error reads
+as an invalid way and is counted.
 
-``PENDING_DEPTH`` is a parameter of ``ebr_bank`` between 4 and 16. It is
-planned at 8 and will be set after the first synthesis, from its area and
-the burst it must absorb. An entry reserved by a learn is not free again
-for at least seven cycles: four until the decision has written it, one to
-drain it and two more marked written. Because drains take priority below
-four free entries, a burst of learns of new addresses issued from a bank's
-queue one a cycle runs ``PENDING_DEPTH`` - 3 learns without a drain, and
-never fewer than four (five at the planned depth). A longer burst slows the
-bank, and through its queue credits the ingress, but drops no learn. Between
-reservation and drain, lookups and learns alone hold at most three entries,
-so with at least four entries a learn is dropped only when an aging step, a
-table write or the scrubs of corrected errors hold entries as well. These
-figures follow from the rules above and are checked by the testbench
-(``+test=fdb``).
+``PENDING_DEPTH`` is a parameter of ``ebr_bank`` between 4 and 16, and it
+is set to 4. That is the depth whose synthesized bank comes nearest the
+20,000 cells first planned (Floorplan, Cell counts).
 
-The aging scanner steps through the 256 sets on every ``age_tick`` and
-issues a step only in a cycle with an empty request queue. After a core
-reset the bank writes invalid entries to the four ways of every set (256
-cycles) and then raises ``ready``.
+An entry reserved by a learn is not free again for at least seven cycles:
+four until the decision has written it, one to drain it and two more marked
+written. Because drains take priority below four free entries, a burst of
+learns of new addresses issued from a bank's queue one a cycle runs
+max(``PENDING_DEPTH`` - 3, 4) learns without a drain. That is four learns at
+depths 4 to 7 and five at depth 8. A longer burst slows the bank, and
+through its queue credits the ingress, but drops no learn as long as no
+other reservation is held.
+
+At depth 4 an aging step or a table write reserves the whole buffer from
+its issue until its decision. Learns issued meanwhile are dropped and
+counted, at most three for each table write because the bank issues one
+request a cycle, and the scrubs of lookups decided meanwhile are skipped.
+These figures are checked by the testbench (``+test=fdb``).
+
+The aging scanner steps through the 256 sets on every ``age_tick``, and it
+issues a step only in a cycle with no request. On an idle bank a scan takes
+about 4 cycles a set at depth 4 (about 1,100 cycles for 256 sets), and
+about 2 at depth 8. A tick that arrives during a scan starts one more scan
+after it, and further ticks merge into that one. ``AGE_PERIOD`` must
+therefore exceed the scan time, or ages will not count ticks. Sustained
+traffic delays a scan without bound.
+
+After a core reset the bank writes invalid entries to the four ways of
+every set (256 cycles) and then raises ``ready``.
 
 Replication and reorder
 -----------------------
@@ -204,7 +220,10 @@ clock            source                           period  reaches
 ===============  ===============================  ======  ========================
 
 The divider is a toggle flop ``div_q`` on ``clk`` that drives the enable of a
-clock gate near the root. The gate's output is ``clk_reg``, which is high for
+clock gate near the root. The toggle flop has no reset, so that ``clk_reg``
+keeps running through every reset. In four-state simulation its phase
+therefore becomes known only if ``rst_n`` is high for at least three ``clk``
+edges before it is first asserted. The gate's output is ``clk_reg``, which is high for
 0.5 ns of its 2 ns period, and it is forwarded on ``reg_clk`` so that the
 AXI4-Lite master runs on the same phase. ``reg_phase`` is ``div_q``: it is
 high in the ``clk`` cycle that ends on an edge where ``clk_reg`` rises.
@@ -218,13 +237,10 @@ paths are still timed at 1.0 ns. Insertion delay is at most 600 ps on
 ``clk`` and 700 ps on ``clk_reg``, with 100 ps skew, 30 ps setup and 10 ps
 hold uncertainty.
 
-The toggle flop keeps toggling through every reset, so ``clk_reg`` never
+Because ``div_q`` keeps toggling through every reset, ``clk_reg`` never
 stops and never runs at 1 GHz. The first cycle of a core reset sets its
 phase once by forcing ``div_q`` low. That can stretch one ``clk_reg``
-period to 3 ns but never shortens one. In four-state simulation the phase
-becomes known only at a falling edge of the synchronized core reset, so a
-simulation must hold ``rst_n`` high for at least three ``clk`` cycles before
-it first asserts it.
+period to 3 ns but never shortens one.
 
 Port timing is budgeted as delay outside the block, against the clock at
 the port:
@@ -425,10 +441,13 @@ Performance
 ==========================  ======  ================================  =======
 figure                      goal    measured by                       result
 ==========================  ======  ================================  =======
-``header_interval_milli``   2000    testbench ``+test=workload``      planned
-``replica_interval_milli``  1000    testbench ``+test=flood``         planned
-unicast latency (cycles)    16      assertion in every testbench run  planned
+``header_interval_milli``   2000    testbench ``+test=workload``      2000
+``replica_interval_milli``  1000    testbench ``+test=flood``         1000
+``unicast_latency_max``     16      testbench ``+test=workload``      15
 ==========================  ======  ================================  =======
+
+The results are from the bench runs at commit f0e7908 with
+``PENDING_DEPTH`` = 4, in which all 12 runs pass.
 
 The testbench prints each figure on a line ``FIGURE name value``. Both
 intervals are in thousandths of a cycle, and each must be at most its goal.
@@ -449,19 +468,75 @@ offered back to back are flooded over a list of many members and
 
 The latency assertion requires that the unicast descriptor of a header is
 first shown on ``egr_valid`` no later than cycle 16, counting the ingress
-handshake as cycle 0. It applies to every unicast without a bank conflict,
-that is, no other request went to the same bank in the four cycles before
-its lookup, its source session had no older header outstanding, and
-``egr_ready`` was high from its bank result to its handshake.
+handshake as cycle 0. It is checked in every testbench run and applies to
+every unicast without a bank conflict, that is, no other request went to
+the same bank in the four cycles before its lookup, its source session had
+no older header outstanding, and ``egr_ready`` was high from its bank result
+to its handshake. A unicast is also held to 16 cycles only when no older
+header was waiting for bank credits ahead of it, because the classifier
+holds every later header behind that one. The testbench leaves out every
+unicast behind such a credit stall.
 
 Protocol models
 ---------------
 
-Two Murphi models check the ordering rules above. The first follows one
-bank cycle by cycle (issue, SRAM read, SEC-DED stage with the pending match,
-decision with merge and buffer writes, drains, aging and table writes) at a
-reduced size. The second covers the messages between the classifier, the
-banks, the reorder stage and the walker (credits, floods and per-session
-order). Both are being written. Their results, the choices that had to be
-made to write them, what they leave out and the tests made from their
-counterexamples will be recorded here when they have run.
+Two Murphi models check the ordering rules above, and both are run by
+``make model`` with Rumur on four threads. The bank model follows one bank
+cycle by cycle (issue, SRAM read, SEC-DED stage with the pending match,
+decision with merge and buffer writes, drains, aging and table writes). The
+message model covers the messages between the classifier, the banks, the
+reorder stage, the walker and the egress, with the credits and the root
+clock gates.
+
+=====================  ==========================  =============  ==========
+model                  size                        states         time (s)
+=====================  ==========================  =============  ==========
+bank pipeline          2 sets of 2 ways, 3 keys,   8,568,672      132 to 140
+                       3 buffer entries
+bank pipeline, 4 ways  1 set of 4 ways, 5 keys,    3.3 to 3.9     57 to 71
+                       5 entries, bound 10 steps   million
+messages               3 reorder entries, 2 banks  15,146,796     123 to 138
+=====================  ==========================  =============  ==========
+
+No run finds an error. Ten copies of the models, each with one rule broken,
+are caught, every one by its own error. The faults and
+their shortest failing cases are listed in the notes of the models (Murphi
+models of the bank ordering and the flood messages, Seeded faults).
+
+Writing the models fixed the following rules:
+
+- A drained entry stays in the buffer, marked written, in its write cycle
+  and the two cycles after it.
+- The one-cycle hold applies only when the previous issue was on the same
+  set.
+- A buffer write to a (set, way) that the buffer already holds updates that
+  entry in place.
+- The free count seen at issue is the buffer size less every entry held
+  (written ones included), the reservations of reads not yet decided, and
+  one for a scrub wanted by the decision in the same cycle.
+- A scrub writes the merged copy of its way, and it takes an entry only if
+  one is free after every reservation.
+- ``PENDING_DEPTH`` must be at least 4, the number of ways. With fewer
+  entries an aging step never issues.
+- A flood is sent to the walker under the send rule of Replication and
+  reorder, and no stronger rule is needed for per-session order.
+- The replication gate closes only when the partition is idle, the top's
+  replica buffer is empty and no replica credit is in flight.
+- Table requests open the top's core gate as well as the gate of their
+  partition.
+
+A table write of a valid key should clear every other way of its set that
+holds the same key. The RTL does not do this (``ebr_bank_decide`` writes the
+addressed way only), so software must not write a key that another way of
+the set already holds (interface document, Forwarding database). This
+remains an open weakness of the bank.
+
+The bank model leaves out station moves, static entries, double-bit errors,
+table reads, the reset sweep, the responses and the request queue. Its
+drain always takes the first unwritten entry in (set, way) order, and the
+four-way run is bounded because its full space does not fit the time
+limit. The message model leaves out resets, table reads, table requests to
+the replication partition, list parity errors, the reasons for a drop at
+classification and the egress output buffer. In it a gate closes only when
+nothing is in flight to or from its partition, which the idle count of 16
+cycles must guarantee in the RTL.

@@ -1,16 +1,10 @@
 First mutant runs
-=================
-
-``signoff run --only mutants`` was run on ``ebr_bank`` (at depth 8) and on
-``ebr_top`` once the bench passed (B0). Each takes three to five minutes
-on this machine.
-
-==========  ====================  ========================
+==========  =====================  =======================
 level       all modules (bar 85%)  control logic (bar 70%)
-==========  ====================  ========================
-ebr_bank    19 of 30 (63%)        12 of 20 (60%)
-ebr_top     22 of 30 (73%)        met (at least 14 of 20)
-==========  ====================  ========================
+==========  =====================  =======================
+ebr_bank    19 of 30 (63%)         12 of 20 (60%)
+ebr_top     22 of 30 (73%)         met (at least 14 of 20)
+==========  =====================  =======================
 
 Some of the survivors, as the tool printed them::
 

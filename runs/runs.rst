@@ -32,8 +32,12 @@ run  what                                commit                   result
 ===  ==================================  =======================  ==========================================
 B0   bench, all runs, depth 8            dd1088f                  10 of 10 pass; header 2000, replica 1000
 B1   bench, all runs, depth 4            6039a26                  8 of 10 pass; fdb and reg_reset fail
+B2   bench, all 12 runs, depth 4         f0e7908                  12 of 12 pass; header 2000, replica 1000
 M1   mutants, ebr_bank, depth 8          dd1088f                  19 of 30 and 12 of 20 caught
 M2   mutants, ebr_top                    dd1088f                  22 of 30 caught; control bar met
+M3   mutants, ebr_bank                   f0e7908                  30 of 30 and 19 of 20 caught
+M4   mutants, ebr_repl                   f0e7908                  28 of 30 and 19 of 20 caught
+M5   mutants, ebr_top                    f0e7908                  26 of 30 and 20 of 20 caught
 ===  ==================================  =======================  ==========================================
 
 Records
