@@ -52,6 +52,7 @@ module ebr_req_xbar (
 
   reg [3:0] credit_in;
   reg [3:0] credit [0:3];
+  reg [3:0] credit_ok;
 
   wire [WIDTH-1:0] lookup_entry;
   wire [WIDTH-1:0] learn_entry;
@@ -69,18 +70,15 @@ module ebr_req_xbar (
   wire [67:0] head_key;
   wire [10:0] head_extra;
   wire head_valid;
-  wire [3:0] credit_ok;
+  wire table_ready;
   wire table_go;
   wire head_go;
   wire pop;
   wire [3:0] send;
 
-  wire [1:0] send_kind;
-  wire [7:0] send_set;
-  wire [1:0] send_way;
-  wire [4:0] send_tag;
-  wire [119:0] send_data;
-  wire [15:0] send_inject;
+  wire [1:0] head_kind;
+  wire [4:0] head_tag;
+  wire [119:0] head_data;
 
   // queue write, lookup ahead of learn
   assign lookup_entry = {1'b0, lookup_set, lookup_key, 6'd0, lookup_tag};
@@ -176,12 +174,8 @@ module ebr_req_xbar (
   end
 
   // slot choice
-  assign credit_ok[0] = credit[0] != 4'd0;
-  assign credit_ok[1] = credit[1] != 4'd0;
-  assign credit_ok[2] = credit[2] != 4'd0;
-  assign credit_ok[3] = credit[3] != 4'd0;
-
-  assign table_go = tfdb_valid & table_seen & (barrier == 3'd0) & credit_ok[tfdb_bank];
+  assign table_ready = tfdb_valid & table_seen & (barrier == 3'd0);
+  assign table_go = table_ready & credit_ok[tfdb_bank];
   assign head_go = !table_go & head_valid & credit_ok[head_bank];
   assign pop = head_go;
   assign tfdb_ready = table_go;
@@ -191,12 +185,9 @@ module ebr_req_xbar (
   assign send[2] = table_go ? (tfdb_bank == 2'd2) : (head_go & (head_bank == 2'd2));
   assign send[3] = table_go ? (tfdb_bank == 2'd3) : (head_go & (head_bank == 2'd3));
 
-  assign send_kind = table_go ? {1'b1, tfdb_write} : {1'b0, head_learn};
-  assign send_set = table_go ? tfdb_set : head_set;
-  assign send_way = table_go ? tfdb_way : 2'd0;
-  assign send_tag = table_go ? tfdb_tag : (head_learn ? 5'd0 : head_extra[4:0]);
-  assign send_data = table_go ? tfdb_data : {41'd0, head_learn ? head_extra : 11'd0, head_key};
-  assign send_inject = table_go ? tfdb_inject : 16'd0;
+  assign head_kind = {1'b0, head_learn};
+  assign head_tag = head_learn ? 5'd0 : head_extra[4:0];
+  assign head_data = {41'd0, head_learn ? head_extra : 11'd0, head_key};
 
   // bank port registers
   genvar b;
@@ -209,25 +200,36 @@ module ebr_req_xbar (
           req_valid[b] <= send[b];
       end
 
+      // A waiting table request owns its bank's slot whether or not a credit is
+      // there, so the data select leaves out the credit and only the enable sees it.
+      wire table_here;
+      wire [3:0] credit_next;
+
+      assign table_here = table_ready & (tfdb_bank == b);
+
       always @(posedge clk) begin
         if (send[b]) begin
-          req_kind[2*b+1:2*b] <= send_kind;
-          req_set[8*b+7:8*b] <= send_set;
-          req_way[2*b+1:2*b] <= send_way;
-          req_tag[5*b+4:5*b] <= send_tag;
-          req_data[120*b+119:120*b] <= send_data;
-          req_inject[16*b+15:16*b] <= send_inject;
+          req_kind[2*b+1:2*b] <= table_here ? {1'b1, tfdb_write} : head_kind;
+          req_set[8*b+7:8*b] <= table_here ? tfdb_set : head_set;
+          req_way[2*b+1:2*b] <= table_here ? tfdb_way : 2'd0;
+          req_tag[5*b+4:5*b] <= table_here ? tfdb_tag : head_tag;
+          req_data[120*b+119:120*b] <= table_here ? tfdb_data : head_data;
+          req_inject[16*b+15:16*b] <= table_here ? tfdb_inject : 16'd0;
         end
       end
 
-      // queue credits
+      // queue credits, with a registered nonzero flag
+      assign credit_next = credit[b] - {3'd0, send[b]} + {3'd0, credit_in[b]};
+
       always @(posedge clk) begin
         if (!rst_n) begin
           credit_in[b] <= 1'b0;
           credit[b] <= 4'd8;
+          credit_ok[b] <= 1'b1;
         end else begin
           credit_in[b] <= req_credit[b];
-          credit[b] <= credit[b] - {3'd0, send[b]} + {3'd0, credit_in[b]};
+          credit[b] <= credit_next;
+          credit_ok[b] <= credit_next != 4'd0;
         end
       end
 
