@@ -4,10 +4,11 @@ PENDING_DEPTH ?= 4
 
 include mk/flow.mk
 include mk/model.mk
+include mk/top.mk
 
 .PHONY: all ci bench unit
 
-all: bank-place repl-place
+all: bank-place repl-place top-place
 
 # the test command of the README
 ci:

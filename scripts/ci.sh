@@ -36,9 +36,9 @@ step early_ebr_bank signoff run signoff/ebr_bank.toml --early build/ebr_bank/3_1
 step floorplan_bad_input sh tests/flow/check_floorplan_bad.sh build/ebr_bank/3_1_global_place.odb
 
 # the other levels on their synthesized netlists
-step synth_ebr_repl make build/ebr_repl/1_synth.v
+step synth_ebr_repl make repl-synth
 step early_ebr_repl signoff run signoff/ebr_repl.toml --early build/ebr_repl/1_synth.v --out build/ci/early_ebr_repl
-step synth_ebr_top make build/ebr_top/1_synth.v
+step synth_ebr_top make top-synth
 step early_ebr_top signoff run signoff/ebr_top.toml --early build/ebr_top/1_synth.v --out build/ci/early_ebr_top
 
 echo "ci: $passed passed, $failed failed"

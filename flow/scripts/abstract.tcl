@@ -6,7 +6,7 @@ if {[llength $corners] != 1} {
     utl::error FLW 60 "abstract views are written one corner a session, not for $corners"
 }
 set corner [lindex $corners 0]
-set view_dir [file normalize $::env(VIEW_DIR)]
+set view_dir [file normalize $::env(FLOW_BUILD)/views]
 file mkdir $view_dir
 
 load_stage 3_place

@@ -55,7 +55,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     while {$net ne "NULL"} {
         set driver ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            if {[$iterm isOutputSignal]} {
                 set driver $iterm
             }
         }
@@ -63,6 +63,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         set inst [$driver getInst]
+        # placement repair may have buffered the nets between partitions
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+            continue
+        }
+        if {![[$inst getMaster] isBlock]} {
+            utl::error FLW 87 "chain $chain: [$inst getName] drives the chain between partitions"
+        }
         set master [[$inst getMaster] getName]
         if {![regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> stripe]} {
             utl::error FLW 82 "chain $chain: [$inst getName]/[[$driver getMTerm] getName] is no scan output"
