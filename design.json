@@ -92,7 +92,9 @@
     "fakeram7_2048x39",
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "ebr_bank",
+    "ebr_repl"
   ],
   "platform": "asap7",
   "flow": {
