@@ -18,11 +18,15 @@ P1   ebr_bank    before 6039a26, depth 8  placement    +38     0      n/a   n/a 
 P2   ebr_bank    before 6039a26, depth 4  placement    +30     0      n/a   n/a       n/a  21,847        3,093
 P3   ebr_bank    6039a26 (depth 4)        placement    +55     0      n/a   n/a       n/a  21,490        3,292
 P4   ebr_repl    6039a26                  placement    +196    0      n/a   n/a       n/a  5,770         872
+P5   ebr_top     6039a26                  placement    -217    -64.3  n/a   n/a       n/a  see record    n/a
+P6   ebr_top     5b66c36                  placement    -108    -6.5   n/a   n/a       n/a  37,133        6,135
 ===  ==========  =======================  ===========  ======  =====  ====  ========  ===  ============  ========
 
-WNS and TNS in ps. P1 and P2 ran on working copies of the bank RTL before
+WNS in ps and TNS in ns for the top, ps elsewhere. P1 and P2 ran on working copies of the bank RTL before
 its depth was committed. P3 and P4 rebuild from commit 6039a26 with
-``make bank-place`` and ``make repl-place``.
+``make bank-place`` and ``make repl-place``. P5 and P6 place the top on
+the views of P3 and P4; its scan stitching script was still being revised
+during P6, so ``make top-place`` at a later commit may differ slightly.
 
 Bench and mutant runs
 ---------------------
@@ -45,4 +49,5 @@ Records
 
 - ``bank_depth.rst``: the choice of ``PENDING_DEPTH`` from P1 and P2.
 - ``bench_depth4.rst``: the bench runs that failed at depth 4 (B1).
+- ``top_place.rst``: the first placements of the top level (P5, P6).
 - ``mutants_first.rst``: the first mutant runs (M1, M2) and the tests they called for.
