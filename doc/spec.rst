@@ -410,6 +410,8 @@ partition stands east of the cluster beside the reorder stage and egress.
 
 .. include:: floorplan.rst
 
+.. include:: floorplan_top.rst
+
 Power grid
 ----------
 
