@@ -72,8 +72,9 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival clk_reg]
-# In func the scan ports take the core ports' budget, because the partition
-# views keep their scan arcs and the flow leaves scan_en free.
+# The scan ports carry no data in func. They take the ingress budget there,
+# because the partition views keep their scan arcs and the flow leaves
+# scan_en free, so these paths are still timed and repaired.
 if {$mode eq "shift"} {
     set port_budgets {ingress 4000 egress 4000 register 4000 test 4000}
 } else {

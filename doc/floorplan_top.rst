@@ -45,8 +45,8 @@ It is rounded up to 332.64 um, a multiple of 2.16 um where the rows and the
 M4 tracks coincide, and the core width is twice the height, 665.28 um. The
 core lies 2.16 um inside the die on every side, so the die is 669.60 x
 336.96 um. Because the height is set by the cluster, the columns are far
-wider than the top's own logic needs (about 6,300 um2 of cells in 140,000
-um2 of free rows). The placer keeps the cells near their pins and
+wider than the top's own logic needs (about 6,100 um2 of cells and taps in
+129,000 um2 of free rows). The placer keeps the cells near their pins and
 partitions at a local density of 0.6, and the rest of the area stays empty.
 
 Positions are kept on two grids. An x that is a multiple of 0.432 um lies
@@ -70,9 +70,9 @@ micron and M6 15.6, less 14% for the top's M6 straps, so a strip of height
 cells' own wiring, 450 wires need 26 um. The strips are 25.11 um (south)
 and 25.38 um (north).
 
-The crossbar's registered stage sits in the strip, in front of the pins of
-its bank, so a port register is at most 25 um from the pin edge and about
-15 um along it.
+The crossbar's registered stage belongs in the strip, in front of the pins
+of its bank, where a port register is at most 25 um from the pin edge and
+about 15 um along it.
 
 Partitions and macros
 ---------------------
@@ -119,12 +119,14 @@ ports                                          edge   layer  span (um)          
 ``egr_valid``, ``egr_ready``, ``egr_data``     east   M4     16.9 to 43.8        0.415
 ``s_axil_*``, ``reg_clk``, ``irq``             north  M5     10.0 to 56.9        0.408
 ``rst_n``, ``clk``, ``reg_rst_n``              south  M5     332.8 to 336.8      2.009
-``test_mode``, ``scan_en``, ``scan_in``,       south  M5     33.5 to 167.4       4.058
+``test_mode``, ``scan_en``, ``scan_in``,       south  M5     33.5 to 301.3       8.116
 ``scan_out``
 =============================================  =====  =====  ==================  =========
 
-Buses run from bit 0 upward, in the order of the table. The south-east
-corner is kept free of pins for the egress of the ECO revision.
+Buses run from bit 0 upward, in the order of the table, so ``scan_out[12]``
+to ``scan_out[15]``, whose chains end near ``u_repl``, are the eastmost test
+pins. The south-east corner is kept free of pins for the egress of the ECO
+revision.
 
 Power grid
 ----------
@@ -156,9 +158,7 @@ budget                           250 ps     250 ps
 ===============================  =========  ==========
 
 The 40 um is the distance from a port register in the strip to its pin
-(25 um across the strip and 15 um along the edge). For ``u_repl`` the
-replica buffer and the flood request registers stand in the east column
-below its pin edge, within the same distance.
+(25 um across the strip and 15 um along the edge).
 
 Scan chains
 -----------
@@ -179,4 +179,99 @@ only load.
 Placement results
 -----------------
 
-See the results table below.
+Placement at the slow corner (SS, 0.63 V, 100 C) with placement parasitics,
+ideal clocks, 5% derates on cells and nets, 10% on the session SRAM, 30 ps
+of setup uncertainty, scan flops and stitched chains. The partitions are
+timed by their Liberty models from placement, and the SRAM by its
+typical-only view, so all figures are estimates.
+
+=============================  ==========================
+die                            669.60 x 336.96 um
+utilization (cells, taps,      41.6%
+blocks and SRAM over core)
+placed cells                   37,134 (6,709 sequential,
+                               5,473 buffers, SLVT 6.3%)
+taps and end caps              16,403
+lockup latches                 49
+longest scan chain             1,339 flops (limit 1,400)
+WNS, ``func``                  -29.6 ps
+TNS, ``func``                  -56.7 ps
+slew, capacitance, fanout      no violation
+=============================  ==========================
+
+The two failing endpoints are the unicast and drop event registers of the
+counters (``u_counters.ucast_q`` and ``drop_q``). Both start at a reorder
+entry state flop (``u_reorder.state[29][3]``) and run through 10 and 11
+levels of logic and 6 buffers (900 ps) from the reorder stage in the east
+column to the counters beside the register block in the west column. The
+next paths are the request crossbar's credit check into the request
+registers (+11.7 ps, 8 levels) and the table responses of ``u_bank1`` into
+``u_rsp_xbar`` (+11.8 ps). With ``scan_en`` free, as the flow repairs it,
+the ``scan_en`` tree to every ``SE`` pin has -63.7 ps.
+
+Nothing holds the top's units to their columns yet, and the placer pulls
+them to their connections. The egress output buffer stands at about
+(539, 146) um, beside the reorder stage and 130 um from its pins, not in
+the south-east corner, and the counters and the register block stand at
+about (244, 324) um, at the west end of the north strip.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The top's share of the worst path of each partition, measured as above
+against the 250 ps that the partition's SDC leaves outside:
+
+=============  ========  =========  ========================================
+partition      input     output     worst ports
+=============  ========  =========  ========================================
+``u_bank0``    227 ps    728 ps     ``req_data``, table response
+``u_bank1``    317 ps    818 ps     ``rst_n``, table response
+``u_bank2``    458 ps    738 ps     ``age_tick``, table response
+``u_bank3``    510 ps    732 ps     ``age_tick``, table response
+``u_repl``     509 ps    430 ps     ``tbl_index``, ``evt_parity``
+=============  ========  =========  ========================================
+
+Only the request ports in front of ``u_bank0`` keep to the budget. The top
+meets timing on the others only because the partitions use less than their
+side of these paths. ``age_tick`` and the partition reset come from one flop
+each for all partitions, the table responses of all four banks go to one
+register bank in ``u_rsp_xbar``, and the table requests and completions of
+``u_repl`` run to the table engine in the west column. Each of them needs a
+register of its own in front of each partition before the budgets hold.
+
+Root gate enables
+~~~~~~~~~~~~~~~~~
+
+Each root gate's enable is registered by a relay flop beside the gate. The
+wake and hold paths end on the relay's D, and the relay's QN drives the
+gate's ``ENA``. The second pair of columns sets the planned clock arrivals
+(gates 100 ps, leaves of the free root branch 300 ps, gated leaves and
+``clk_reg`` 600 ps).
+
+=================  ==========  ==========  ==========  ==========
+gate               wake,       enable,     wake,       enable,
+                   ideal       ideal       planned     planned
+=================  ==========  ==========  ==========  ==========
+``u_gate_bank0``   +156 ps     +816 ps     -26 ps      +616 ps
+``u_gate_bank1``   +122 ps     +812 ps     -178 ps     +612 ps
+``u_gate_bank2``   +215 ps     +714 ps     -85 ps      +514 ps
+``u_gate_bank3``   +83 ps      +557 ps     -217 ps     +357 ps
+``u_gate_core``    +90 ps      +831 ps     -209 ps     +631 ps
+``u_gate_repl``    +20 ps      +789 ps     -280 ps     +589 ps
+=================  ==========  ==========  ==========  ==========
+
+The relay keeps the path to the gate's early clock short, and the enable
+keeps more than 350 ps at the planned arrivals. The wake and hold paths are
+still 580 to 850 ps long, from the crossbar credits (``u_req_xbar.credit``,
+``req_valid``), the reorder stage (``u_reorder.state``, ``flood_valid``) and
+the register reset synchronizer, and they are launched from gated leaves or
+``clk_reg`` at 600 ps into a relay at 300 ps. The tree must therefore clock
+the relay flops as late as the gated leaves, which the enable paths allow,
+or the wake terms need a register near their source on the free branch.
+
+Not yet run
+~~~~~~~~~~~
+
+Clock tree, routing, extraction and the fast corner were not run. The
+partition views are from placement with ideal clocks, and there is no fast
+view for hold yet.

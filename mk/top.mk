@@ -58,6 +58,8 @@ $(eval $(call top_stage,3_placed,$(top_dir)/3_global.odb,flow/scripts/top_place.
 $(top_dir)/3_placed_timing.rpt: $(top_dir)/3_placed.odb flow/scripts/top_timing.tcl
 	$(call flow_openroad,ebr_top,3_placed_timing,flow/scripts/top_timing.tcl)
 
+# the picture is drawn without a display
+$(top_dir)/top_place.png: export QT_QPA_PLATFORM = offscreen
 $(top_dir)/top_place.png: $(top_dir)/3_placed.odb flow/scripts/top_image.tcl
 	$(call flow_openroad,ebr_top,top_place_image,flow/scripts/top_image.tcl)
 

@@ -20,6 +20,7 @@ P3   ebr_bank    6039a26 (depth 4)        placement    +55     0      n/a   n/a 
 P4   ebr_repl    6039a26                  placement    +196    0      n/a   n/a       n/a  5,770         872
 P5   ebr_top     6039a26                  placement    -217    -64.3  n/a   n/a       n/a  see record    n/a
 P6   ebr_top     5b66c36                  placement    -108    -6.5   n/a   n/a       n/a  37,133        6,135
+P7   ebr_top     see record               placement    -29.6   -0.06  n/a   n/a       n/a  37,134        n/a
 ===  ==========  =======================  ===========  ======  =====  ====  ========  ===  ============  ========
 
 WNS in ps and TNS in ns for the top, ps elsewhere. P1 and P2 ran on working copies of the bank RTL before
@@ -49,5 +50,5 @@ Records
 
 - ``bank_depth.rst``: the choice of ``PENDING_DEPTH`` from P1 and P2.
 - ``bench_depth4.rst``: the bench runs that failed at depth 4 (B1).
-- ``top_place.rst``: the first placements of the top level (P5, P6).
+- ``top_place.rst``: the first placements of the top level (P5 to P7).
 - ``mutants_first.rst``: the first mutant runs (M1, M2) and the tests they called for.

@@ -36,7 +36,7 @@ set pin_groups {
     {east M4 0.05 0.13 {egr_valid egr_ready egr_data*}}
     {north M5 0.015 0.085 {s_axil_aw* s_axil_w* s_axil_b* reg_clk s_axil_ar* s_axil_r* irq}}
     {south M5 0.497 0.503 {rst_n clk reg_rst_n}}
-    {south M5 0.05 0.25 {test_mode scan_en scan_in* scan_out*}}
+    {south M5 0.05 0.45 {test_mode scan_en scan_in* scan_out*}}
 }
 
 # power grid

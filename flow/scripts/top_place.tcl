@@ -17,17 +17,32 @@ foreach inst [$block getInsts] {
 }
 
 # ports and electrical repair
+# test_mode is held by case analysis, which the resizer leaves alone, so it
+# is released while the nets are repaired and its net to the clock gates
+# gets buffers as well.
+proc repair_electrical {} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design
+    set_case_analysis 0 [get_ports test_mode]
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
-repair_design
-global_connect
-detailed_placement
-estimate_parasitics -placement
+set_case_analysis 0 [get_ports test_mode]
+repair_electrical
 
 # timing repair at placement
+# Legalizing the repaired cells leaves a few slews over the limit, which a
+# second electrical pass takes back.
 repair_timing -setup -repair_tns 100
 global_connect
 detailed_placement
+estimate_parasitics -placement
+repair_electrical
 check_placement
 
 # reports

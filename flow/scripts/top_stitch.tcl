@@ -2,14 +2,15 @@
 # Each of the 16 chains first runs through its partitions, then through a
 # slice of the top's own flops, and ends on its scan_out port. The slices
 # fill the shorter chains first, so the chains come out as even as the
-# partitions allow. Within a slice the flops of one clock branch follow
-# each other in a serpentine by location, and a lockup latch on the
-# launching clock stands wherever the chain changes branch.
+# partitions allow. The chains take their flops in turn, each the nearest
+# one left to the pin where it leaves its partition, and a slice is walked
+# from that pin to the nearest flop next, one clock branch after another. A
+# lockup latch on the launching clock stands wherever the chain changes
+# branch.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
-set band [expr {round(4.0 * $dbu)}]
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -46,12 +47,15 @@ foreach master $partition_masters {
 set tails {}
 set lengths {}
 set launch_clocks {}
+set exits {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tail [$port getNet]
     set net $tail
     set length 0
     set launch NULL
+    set exit [lrange [$port getFirstPinLocation] 1 2]
+    set detour {}
     while {$net ne "NULL"} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -65,6 +69,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set inst [$driver getInst]
         # placement repair may have buffered the nets between partitions
         if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {$launch eq "NULL"} {
+                lappend detour $inst
+            }
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
                     set net [$iterm getNet]
@@ -83,12 +90,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr length [expr {($stripe + 1) * $flops / $chains - $stripe * $flops / $chains}]
         if {$launch eq "NULL"} {
             set launch [[$inst findITerm clk] getNet]
+            set exit [lrange [$driver getAvgXY] 1 2]
+            set tail $net
         }
         set net [[$inst findITerm "scan_in\[$stripe\]"] getNet]
     }
     lappend tails $tail
     lappend lengths $length
     lappend launch_clocks $launch
+    lappend exits $exit
+
+    # Buffers that placement put on the way from the partition to its old
+    # port go, because the chain now leaves the partition the other way.
+    foreach inst $detour {
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        if {$output ne "" && $output ne "NULL" && [llength [$output getBTerms]] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
 }
 
 # the top's flops, by clock branch
@@ -117,7 +142,6 @@ foreach inst [$block getInsts] {
         utl::error FLW 84 "[$inst getName] follows no first stage"
     }
 }
-set units [lsort -index 0 [lsort -integer -index 1 $units]]
 set total 0
 foreach unit $units {
     incr total [expr {[lindex $unit 4] eq "" ? 1 : 2}]
@@ -142,41 +166,111 @@ while {$high - $low > 1} {
 }
 set shares [lmap length $lengths {expr {max(0, $high - $length)}}]
 
-# stitching
-proc serpentine {units band} {
+# slices
+proc distance {unit point} {
+    lassign $unit branch x y
+    lassign $point px py
+    return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+set ranked {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set keyed {}
+    set index 0
     foreach unit $units {
-        lassign $unit branch x y
-        set row [expr {$y / $band}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $unit]
+        lappend keyed [list [distance $unit [lindex $exits $chain]] $index]
+        incr index
     }
-    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    lappend ranked [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+set taken [lrepeat [llength $units] 0]
+set slices [lrepeat $scan_chains {}]
+set counts [lrepeat $scan_chains 0]
+set cursors [lrepeat $scan_chains 0]
+set left [llength $units]
+while {$left > 0} {
+    set moved 0
+    for {set chain 0} {$chain < $scan_chains && $left > 0} {incr chain} {
+        if {[lindex $counts $chain] >= [lindex $shares $chain]} continue
+        set order [lindex $ranked $chain]
+        set cursor [lindex $cursors $chain]
+        while {[lindex $taken [lindex $order $cursor]]} {
+            incr cursor
+        }
+        set index [lindex $order $cursor]
+        lset cursors $chain [expr {$cursor + 1}]
+        lset taken $index 1
+        set unit [lindex $units $index]
+        lset slices $chain [concat [lindex $slices $chain] [list $unit]]
+        lset counts $chain [expr {[lindex $counts $chain] + ([lindex $unit 4] eq "" ? 1 : 2)}]
+        incr left -1
+        set moved 1
+    }
+    if {!$moved} {
+        utl::error FLW 88 "$left top flops are left over after every chain is full"
+    }
+}
+
+# walk of a slice
+# nearest flop next, the branch nearest the current point first
+proc walk {slice start} {
+    set order {}
+    set here $start
+    while {[llength $slice]} {
+        set best 0
+        set best_distance [distance [lindex $slice 0] $here]
+        set index 0
+        foreach unit $slice {
+            set gap [distance $unit $here]
+            if {$gap < $best_distance} {
+                set best $index
+                set best_distance $gap
+            }
+            incr index
+        }
+        set branch [lindex $slice $best 0]
+        set group [lsearch -all -inline -index 0 $slice $branch]
+        set slice [lsearch -all -inline -not -index 0 $slice $branch]
+        while {[llength $group]} {
+            set best 0
+            set best_distance [distance [lindex $group 0] $here]
+            set index 0
+            foreach unit $group {
+                set gap [distance $unit $here]
+                if {$gap < $best_distance} {
+                    set best $index
+                    set best_distance $gap
+                }
+                incr index
+            }
+            set unit [lindex $group $best]
+            lappend order $unit
+            set here [lrange $unit 1 2]
+            set group [lreplace $group $best $best]
+        }
+    }
+    return $order
 }
 
 set latches 0
-set next 0
 set longest 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set share [lindex $shares $chain]
-    set slice {}
-    set count 0
-    while {$count < $share && $next < [llength $units]} {
-        set unit [lindex $units $next]
-        lappend slice $unit
-        incr count [expr {[lindex $unit 4] eq "" ? 1 : 2}]
-        incr next
-    }
-    if {$chain == $scan_chains - 1} {
-        foreach unit [lrange $units $next end] {
-            lappend slice $unit
-            incr count [expr {[lindex $unit 4] eq "" ? 1 : 2}]
+    set slice [lindex $slices $chain]
+    set count [lindex $counts $chain]
+    # the flop nearest the scan_out port closes the chain
+    set port_point [lrange [[$block findBTerm "scan_out\[$chain\]"] getFirstPinLocation] 1 2]
+    set last 0
+    set index 0
+    foreach unit $slice {
+        if {[distance $unit $port_point] < [distance [lindex $slice $last] $port_point]} {
+            set last $index
         }
-        set next [llength $units]
+        incr index
     }
     set order {}
-    foreach branch [lsort -unique [lmap unit $slice {lindex $unit 0}]] {
-        lappend order {*}[serpentine [lsearch -all -inline -index 0 $slice $branch] $band]
+    if {[llength $slice]} {
+        set order [walk [lreplace $slice $last $last] [lindex $exits $chain]]
+        lappend order [lindex $slice $last]
     }
 
     set previous [lindex $tails $chain]
@@ -205,8 +299,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     set port [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$port getNet]
     $port disconnect
     $port connect $previous
+    if {$old_net ne "NULL" && ![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
+        odb::dbNet_destroy $old_net
+    }
     set length [expr {[lindex $lengths $chain] + $count}]
     set longest [expr {max($longest, $length)}]
     utl::report "scan chain $chain: [lindex $lengths $chain] flops in partitions, $count at the top, $length in all"

@@ -44,9 +44,11 @@ proc path_summary {path_end} {
 
 # summary
 line "functional mode, slow corner, placement parasitics, ideal clocks"
-line [format "worst setup slack %.1f ps, total negative slack %.1f ps" [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max]]
+set worst [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+line [format "worst setup slack %.1f ps, total negative slack %.1f ps" [get_property $worst slack] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 foreach clock {clk clk_reg} {
-    set ends [find_timing_paths -path_delay max -group_path_count 1 -to [all_registers -clock $clock]]
+    set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -to [all_registers -clock $clock -data_pins]]
     if {[llength $ends]} {
         line [format "worst slack into %s registers %.1f ps" $clock [get_property [lindex $ends 0] slack]]
     }
@@ -54,7 +56,7 @@ foreach clock {clk clk_reg} {
 
 # worst paths
 line ""
-line "worst endpoints: slack, logic levels, buffers, data path delay (ps), start -> end"
+line "worst endpoints of each path group: slack, logic levels, buffers, data path delay (ps), start -> end"
 foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
     line [path_summary $path_end]
 }
@@ -136,14 +138,14 @@ line ""
 line "root gate enables, ideal clocks: slack, logic levels, buffers, data path delay (ps), start -> end"
 gate_paths $gates
 
-set root_net [get_nets -of_objects [get_ports clk]]
+set root_net [[[ord::get_db_block] findBTerm clk] getNet]
 foreach pin [get_pins -hierarchical */CLK] {
     set inst [get_cells -of_objects $pin]
     if {[string match ICG* [get_property $inst ref_name]]} {
         set_clock_latency 100 $pin
     } elseif {[dict exists $registers [get_full_name $inst]]} {
         set net [get_nets -of_objects $pin]
-        set_clock_latency [expr {[get_full_name $net] eq [get_full_name $root_net] ? 300 : 600}] $pin
+        set_clock_latency [expr {[get_full_name $net] eq [$root_net getName] ? 300 : 600}] $pin
     }
 }
 foreach inst [get_cells -filter "ref_name =~ ebr_*"] {

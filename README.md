@@ -12,7 +12,7 @@ four copies of `ebr_bank` and one `ebr_repl`, 22 SRAMs in all.
 
 ![placed top level](doc/images/ebr_top_place.png)
 
-The picture is the placed top level (run P6 in `runs/runs.rst`): the four
+The picture is the placed top level (run P7 in `runs/runs.rst`): the four
 banks as a 2 x 2 cluster with crossbar strips north and south of it, the
 replication partition upright east of it, the session SRAM in the west
 column. It was drawn by `flow/scripts/top_image.tcl` (`make top-place`) and
@@ -22,8 +22,8 @@ reduced to 1,200 pixels with ImageMagick's `convert`.
 
 The design is at its trial netlist: every level is synthesized and placed
 at 1.0 GHz, the top-level bench passes all twelve runs and the mutant bars
-are met at every level. The top level misses the placed timing target by
-58 ps. Clock trees, routing, GDS and a full sign-off run have not been
+are met at every level. Placed timing at the slow corner is within 5% of
+the period at every level, as an estimate with ideal clocks. Clock trees, routing, GDS and a full sign-off run have not been
 made, so nothing is signed off.
 
 | target | specification | measured | run, commit |
@@ -33,14 +33,14 @@ made, so nothing is signed off.
 | unicast latency without bank conflicts | at most 16 cycles | 15 (14 on an idle block) | bench B2 |
 | bank cells (`PENDING_DEPTH` 4) | 20,000 estimated | 22,369 synthesized, 21,490 placed | P3 |
 | replication cells | 19,000 estimated | 5,779 synthesized, 5,770 placed | P4 |
-| top cells of its own | 13,000 estimated | 37,133 placed, 5,503 of them buffers | P6 |
+| top cells of its own | 13,000 estimated | 37,134 placed, 5,473 of them buffers | P7 |
 | placed WNS at SS, `ebr_bank` | no worse than -50 ps | +55 ps | P3 |
 | placed WNS at SS, `ebr_repl` | no worse than -50 ps | +196 ps | P4 |
-| placed WNS at SS, `ebr_top` | no worse than -50 ps | -108 ps, TNS -6.5 ns: not met | P6 |
+| placed WNS at SS, `ebr_top` | no worse than -50 ps | -29.6 ps, TNS -57 ps (estimate) | P7 |
 | bank utilization, square | 52% | 51.3%, 131.76 um core | P3 |
 | replication utilization, 2:1 | 54% | 53.2%, 61.56 x 123.12 um core | P4 |
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 26/30 and 20/20 | M3 to M5 |
-| top outline | 2:1 | 669.6 x 337.0 um die, 41.6% utilization | P6 |
+| top outline | 2:1 | 669.6 x 337.0 um die, 41.6% utilization | P7 |
 | clock tree, routing, IR drop, DRC, LVS | per the specification | not run | |
 
 Runs are listed in `runs/runs.rst` with their commits. The locked planned
