@@ -43,6 +43,9 @@ set straps {
 # placement and routing
 set place_density 0.60
 set max_routing_layer M6
+# Signals and the clock route on M2 to M5. M6 holds only the supply straps,
+# so that the top routes east-west over the partition on M6 between them.
+set signal_top_layer M5
 set flow_free_ports {scan_en}
 
 # scan

@@ -55,11 +55,55 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_${corner} -cell_name $level $view_dir/${level}_${corner}.lib
 
 # physical view
-# It is the same at every corner and is written with the slow view. Every
-# layer that holds a shape is blocked whole, so the top routes over the
-# partition only on the layers above its own.
+# It is the same at every corner and is written with the slow view. The
+# layers of the partition's signal routing are blocked whole. Above them
+# the partition has only its supply straps, which block the layer where
+# they lie, so the top routes over the partition between them.
+proc lef_obstructions {file} {
+    set in [open $file]
+    set lines [split [read $in] \n]
+    close $in
+    set obs [lsearch -exact $lines "  OBS"]
+    set end [lsearch -exact -start $obs $lines "  END"]
+    if {$obs < 0 || $end < 0} {
+        utl::error FLW 62 "$file: no obstruction section"
+    }
+    set layers {}
+    set layer ""
+    foreach line [lrange $lines $obs+1 $end-1] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            dict set layers $layer {}
+        } elseif {[regexp {^\s*RECT\s} $line] && $layer ne ""} {
+            dict lappend layers $layer $line
+        } else {
+            utl::error FLW 63 "$file: unexpected obstruction line: $line"
+        }
+    }
+    return [list [lrange $lines 0 $obs] $layers [lrange $lines $end end]]
+}
+
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+    set tech [ord::get_db_tech]
+    set signal_level [[$tech findLayer $signal_top_layer] getRoutingLevel]
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.bloated.lef
+    write_abstract_lef $view_dir/$level.exact.lef
+    lassign [lef_obstructions $view_dir/$level.bloated.lef] head bloated tail
+    lassign [lef_obstructions $view_dir/$level.exact.lef] - exact -
+    set body {}
+    dict for {layer rects} $bloated {
+        set tech_layer [$tech findLayer $layer]
+        if {$tech_layer ne "NULL" && [$tech_layer getRoutingLevel] > $signal_level} {
+            set rects [expr {[dict exists $exact $layer] ? [dict get $exact $layer] : {}}]
+            utl::report "$level: [llength $rects] exact obstructions on $layer"
+        }
+        if {[llength $rects]} {
+            lappend body "    LAYER $layer ;" {*}$rects
+        }
+    }
+    set out [open $view_dir/$level.lef w]
+    puts -nonewline $out [join [concat $head $body $tail] \n]
+    close $out
+    file delete $view_dir/$level.bloated.lef $view_dir/$level.exact.lef
 }
 
 # scan summary

@@ -9,7 +9,7 @@ set sram_clock_pins [detach_sram_clocks $macro_masters]
 
 # clock tree
 # BUFx12 and wires on M5 keep the insertion delay low
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \

@@ -3,7 +3,7 @@ source [file dirname [info script]]/[expr {$::env(LEVEL) eq "ebr_top" ? "top_loa
 load_stage 5_1_global_route
 
 # detailed routing
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/5_2_antennas.rpt
 if {![design_is_routed]} {

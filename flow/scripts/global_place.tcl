@@ -4,7 +4,7 @@ load_stage 2_4_pdn
 read_constraints
 
 # global placement
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 global_placement -density $place_density -timing_driven -routability_driven
 source [file dirname [info script]]/stitch.tcl
 global_connect

@@ -7,6 +7,11 @@ suppress_message STA 1212
 set sdc_file $root/constraints/$level.sdc
 
 source $root/flow/$level/settings.tcl
+# the highest layer of signal and clock routing, below the supply pins'
+# layer in a partition
+if {![info exists signal_top_layer]} {
+    set signal_top_layer $max_routing_layer
+}
 
 # libraries
 set vt_tags {LVT L RVT R SLVT SL}

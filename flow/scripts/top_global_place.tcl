@@ -6,7 +6,7 @@ read_constraints
 # global placement
 # The chains are stitched in the next stage, so their SI pins are still
 # open here and the timing setup is not yet complete.
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 global_placement -density $place_density -timing_driven
 global_connect
 

@@ -10,14 +10,14 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # Every layer keeps a quarter of its tracks for the detailed router. The
 # top's own area is narrow beside the partitions, and a route that still
 # overflows is kept, so that the detailed router and sign-off show where.
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
+set_global_routing_layer_adjustment M2-$signal_top_layer 0.25
 pin_access
 global_route -congestion_iterations 15 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose -allow_congestion
 
 # repair on routed wires
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_design.rpt
