@@ -122,5 +122,5 @@ top-final: $(top_dir)/6_final.gds
 # chip via points on the top's M7 straps, the power sources of its drop
 # analysis; the file is committed with its generator
 .PHONY: power-sources
-power-sources: $(top_dir)/6_final.odb scripts/power_sources.tcl
+power-sources: $(top_dir)/2_grid.odb scripts/power_sources.tcl
 	ODB=$< OUT=signoff/ebr_top_sources.toml $(OPENROAD) -exit -no_init scripts/power_sources.tcl

@@ -1,5 +1,7 @@
-include = "signoff/ebr_top.limits.toml"
+include = ["signoff/ebr_top.limits.toml", "signoff/ebr_top_sources.toml"]
 design = "design.json"
+# the top holds about 112,000 cells; every tool gets four times its time-out
+patience = 4
 
 # the routed partitions' views; CI's early run names the placed ones
 [vars]
@@ -78,6 +80,7 @@ lef = "$partition_views/ebr_repl.lef"
 gds = "build/ebr_repl/6_final.gds"
 lib = { slow = "$partition_views/ebr_repl_slow.lib", typical = "$partition_views/ebr_repl_typical.lib", fast = "$partition_views/ebr_repl_fast.lib" }
 
-# SRAM power for the drop analysis (specification, Power grid)
+# SRAM power for the drop analysis (specification, Power grid); the chip's
+# via points on the M7 straps are its sources, written by make power-sources
 [power]
 macro_mw.fakeram7_2048x39 = 2.5
