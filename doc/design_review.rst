@@ -69,11 +69,11 @@ S1   The replication partition's gate closes       high      Fixed. A gate close
      credits returned for them reach a stopped               receiver is home as well.                     message model, gate-credit fault. A long
      clock and are lost, and the walker stalls                                                             egress stall in ``+test=long_list`` is
      for good.                                                                                             planned.
-S2   With the allowed 600 ps of clock latency,     high      Open. The port flops sit on the ungated root  First clock tree of ``ebr_top`` (run T1):
-     the ECO egress output budget of 420 ps for              branch, with their latency budgeted at about  egress flops at 381 to 429 ps at the slow
-     latency, clock-to-output and buffer cannot              300 ps at the slow corner. The first top      corner, over the budget.
-     be met, and the ECO may not move a clock                tree misses it, and the ungated branch must
-     buffer.                                                 be made shorter.
+S2   With the allowed 600 ps of clock latency,     high      Fixed in the tree. Port budgets count from    Clock trees of ``ebr_top`` from run T3 on:
+     the ECO egress output budget of 420 ps for              the mean clock arrival, so the budget holds   egress flops against the mean arrival, and
+     latency, clock-to-output and buffer cannot              when the port flops are clocked with the      the sign-off clocks check of the top.
+     be met, and the ECO may not move a clock                mean. The top's tree holds back the ungated
+     buffer.                                                 leaves to the gated core's mean arrival.
 S3   Two floods of one session were serialized,    medium    Fixed. A flood is sent once every older       ``+test=flood``, one session with two
      the second waiting until every copy of the              entry of its session has left or is a flood   copies for every header
      first had left, which halves the replica                already sent, so floods of one session        (``pair_replica_interval_milli`` 1000).

@@ -367,8 +367,9 @@ Root clock gates at the top cut idle power. There is one gate for each bank,
 one for ``ebr_repl`` and one for the top's core pipeline (classifier,
 crossbars and reorder stage). Each gate is an ``ebr_clock_gate`` placed near
 the clock root, and its enable is registered by a relay flop on the ungated
-leaf clock beside it. The long wire from the classifier therefore runs flop
-to flop, and only a short path meets the gate's early clock.
+branch. The relay stays near the requesters, so the long wire from the
+classifier runs flop to flop, and the relay's path to the gate's early
+clock has the rest of the next cycle.
 
 The ungated branch carries the ingress register and skid buffer with
 ``ing_ready``, the egress output buffer, the gate control and relay flops,
@@ -393,12 +394,13 @@ entries or a ``rep_credit`` pulse is on its way, a bank gate stays open while
 any of its queue credits is not home, and the top core gate stays open while
 any partition is busy or any credit is outstanding.
 
-The port flops sit on the ungated branch so that their clock latency can be
-held to about 300 ps at the slow corner. The ECO egress budget leaves
-1,000 - 550 - 30 = 420 ps for clock latency, clock-to-output and the output
-buffer. With the full 600 ps insertion delay of the gated branches that
-output could not be met, and the clock tree must keep the port flops within
-this budget.
+Port budgets count from the mean clock arrival at the registers, and the
+registers on port paths must be clocked close to that mean. The ungated
+branch is therefore balanced with the gated core: delay cells in front of
+its early leaf buffers hold them back to the core's mean arrival, and the
+same is done on the ``clk_reg`` tree, which is timed with ``clk``. The ECO
+egress budget then leaves 1,000 - 550 - 30 = 420 ps, counted from the mean
+arrival, for clock-to-output and the output buffer.
 
 Floorplan
 ---------

@@ -40,7 +40,7 @@ foreach gate $gates {
 
 # clock tree
 # BUFx12 and wires on M5 keep the insertion delay low
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
@@ -73,25 +73,129 @@ attach_sram_clocks $sram_clock_pins
 global_connect
 detailed_placement
 
-# partition clock balance
-# The gated core tree is deep, while each partition's gate drives a single
-# pin. Delay cells beside the gate hold back each partition's branch until
-# its registers, counted with the latency inside the partition that its
-# slow view gives, arrive with the mean of the top's registers.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set arrivals {}
-foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} continue
-    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-        lappend arrivals $arrival
+# register balance
+# The gated core tree is deeper than the free tree, and registers on port
+# paths must arrive close to the mean (the sign-off clocks check). Delay
+# cells in front of each early leaf buffer bring its registers up to the
+# mean of the core gate's registers, on the free and the clk_reg tree too,
+# since clk_reg is timed with clk. A leaf that also clocks a partition is
+# left to the partition balance below.
+proc clock_root {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+proc leaf_arrivals {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} continue
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        dict lappend leaves [[$inst findITerm CLK] getNet] $arrival
+    }
+    return $leaves
+}
+
+proc insert_delay {iterm master count} {
+    set block [ord::get_db_block]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_clock_delay
+    for {set added 0} {$added < $count} {incr added} {
+        set index 0
+        while {[$block findInst ${name}_$index] ne "NULL"} {
+            incr index
+        }
+        set cell [odb::dbInst_create $block $master ${name}_$index]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set net [$iterm getNet]
+        set new_net [odb::dbNet_create $block ${name}_${index}_net]
+        $new_net setSigType CLOCK
+        $iterm disconnect
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $new_net
+        $iterm connect $new_net
     }
 }
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set roots {}
+dict for {net arrivals} [leaf_arrivals] {
+    dict lappend roots [clock_root $net] {*}$arrivals
+}
+set core_gate ""
+set most 0
+foreach gate $gates {
+    set name [$gate getName]
+    if {[dict exists $roots $name] && [llength [dict get $roots $name]] > $most} {
+        set core_gate $name
+        set most [llength [dict get $roots $name]]
+    }
+}
+set core_arrivals [dict get $roots $core_gate]
+set register_target [expr {[tcl::mathop::+ {*}$core_arrivals] / $most}]
+utl::report [format "%s: %d registers, mean clock arrival %.0f ps" $core_gate $most $register_target]
+
+# One delay cell a pass, sized to what is missing, so that no leaf
+# overshoots by more than the smallest step.
+set delay_masters {130 HB4xp67_ASAP7_75t_L 70 HB2xp67_ASAP7_75t_L 30 HB1xp67_ASAP7_75t_L}
+
+# The relay flops and the divider flop drive the gates' enables against the
+# gates' early clock, so their leaves are not held back.
+set enable_flops {}
+foreach gate $gates {
+    set net [[$gate findITerm ENA] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            lappend enable_flops $inst
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+for {set pass 0} {$pass < 10} {incr pass} {
+    set delayed 0
+    dict for {net arrivals} [leaf_arrivals] {
+        set missing [expr {$register_target - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+        set loads [lmap iterm [$net getITerms] {$iterm getInst}]
+        if {[lsearch -exact [lmap load $loads {[$load getMaster] isBlock}] 1] >= 0} continue
+        if {[llength [lmap load $loads {expr {$load in $enable_flops ? $load : [continue]}}]]} continue
+        foreach {step name} $delay_masters {
+            if {$missing >= $step} {
+                insert_delay [[$driver getInst] findITerm A] [[ord::get_db] findMaster $name] 1
+                incr delayed
+                break
+            }
+        }
+    }
+    utl::report "register balance pass $pass: $delayed leaves delayed"
+    if {$delayed == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# partition clock balance
+# Each partition's gate drives a single pin. Delay cells beside the pin
+# hold back its branch until its registers, counted with the latency inside
+# the partition that its slow view gives, arrive with the mean of the top's
+# registers.
+set arrivals [concat {*}[dict values [leaf_arrivals]]]
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 utl::report [format "top registers: %d, mean clock arrival %.0f ps" [llength $arrivals] $target]
 
-set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partition_masters} continue
     set master [[$inst getMaster] getName]
@@ -103,23 +207,20 @@ foreach inst [$block getInsts] {
     }
     set clock_pin [$inst findITerm clk]
     set pin_name [$inst getName]/clk
-    lassign [$clock_pin getAvgXY] found x y
     set added 0
     while {$added < 12} {
         estimate_parasitics -placement
         set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-        if {$arrival + $inside >= $target - 25} break
-        set net [$clock_pin getNet]
-        set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_clock_delay_$added
-        set cell [odb::dbInst_create $block $delay_master $name]
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        set new_net [odb::dbNet_create $block ${name}_net]
-        $new_net setSigType CLOCK
-        $clock_pin disconnect
-        [$cell findITerm A] connect $net
-        [$cell findITerm Y] connect $new_net
-        $clock_pin connect $new_net
+        set missing [expr {$target - $arrival - $inside}]
+        set name ""
+        foreach {step candidate} $delay_masters {
+            if {$missing >= $step} {
+                set name $candidate
+                break
+            }
+        }
+        if {$name eq ""} break
+        insert_delay $clock_pin [[ord::get_db] findMaster $name] 1
         incr added
     }
     utl::report [format "%s: %d delay cells, clock pin at %.0f ps, %.0f ps inside" $pin_name $added $arrival $inside]
