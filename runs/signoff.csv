@@ -8,18 +8,18 @@ ebr_bank,bench_replica_interval_milli,1000
 ebr_bank,bench_steady_end_ns,9266
 ebr_bank,bench_steady_start_ns,6068
 ebr_bank,bench_unicast_latency_max,15
-ebr_bank,cell_area_um2,3325.61
+ebr_bank,cell_area_um2,3397.33
 ebr_bank,core_area_um2,17360.7
 ebr_bank,die_area_um2,18517.8
 ebr_bank,excepted_endpoints,0
 ebr_bank,exceptions,1
-ebr_bank,hold_slack_ns,0.00677
+ebr_bank,hold_slack_ns,0.007187
 ebr_bank,period_ns,1
-ebr_bank,power_mw,21.682
-ebr_bank,setup_slack_ns,0.000498
+ebr_bank,power_mw,22.0376
+ebr_bank,setup_slack_ns,-0.029089
 ebr_bank,synth_cells,22365
 ebr_bank,timed_endpoints,18481
-ebr_bank,wire_length_um,184598
+ebr_bank,wire_length_um,219962
 ebr_repl,bench_cycles,13930
 ebr_repl,bench_header_interval_milli,2000
 ebr_repl,bench_idle_end_ns,16030
@@ -29,15 +29,15 @@ ebr_repl,bench_replica_interval_milli,1000
 ebr_repl,bench_steady_end_ns,9266
 ebr_repl,bench_steady_start_ns,6068
 ebr_repl,bench_unicast_latency_max,15
-ebr_repl,cell_area_um2,878.766
+ebr_repl,cell_area_um2,879.48
 ebr_repl,core_area_um2,7579.27
 ebr_repl,die_area_um2,8395.75
 ebr_repl,excepted_endpoints,0
 ebr_repl,exceptions,1
-ebr_repl,hold_slack_ns,0.007958
+ebr_repl,hold_slack_ns,0.008229
 ebr_repl,period_ns,1
-ebr_repl,power_mw,10.8506
-ebr_repl,setup_slack_ns,0.212519
+ebr_repl,power_mw,10.8603
+ebr_repl,setup_slack_ns,0.174417
 ebr_repl,synth_cells,5779
 ebr_repl,timed_endpoints,6269
-ebr_repl,wire_length_um,47824.6
+ebr_repl,wire_length_um,51239.7
