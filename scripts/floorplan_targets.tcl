@@ -19,15 +19,17 @@ proc open_block {file} {
 }
 
 # Utilization counts cells, taps and macros over the core, as the
-# floorplan check does. SLVT counts standard cells without taps and fill.
+# floorplan check does, without fill. SLVT counts standard cells without
+# taps and fill.
 proc measure {block} {
     set used 0.0
     set cells 0
     set slvt 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
-        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
         incr cells
         if {[string match *_SL [$master getName]]} {
             incr slvt
