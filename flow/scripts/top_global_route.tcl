@@ -17,7 +17,7 @@ global_route -congestion_iterations 15 -congestion_report_file $build_dir/5_1_co
 
 # repair on routed wires
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 20
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_design.rpt
