@@ -175,8 +175,18 @@ $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.v: $(FLOW_BUILD)/$(1)/
 	@test -f $$@ || { echo "$$@ was not written with $$<"; exit 1; }
 endef
 
-$(eval $(call flow_route,ebr_bank,$(FLOW_BUILD)/ebr_bank/3_place.odb,$(ebr_bank_inputs),5_2_route))
+$(eval $(call flow_route,ebr_bank,$(FLOW_BUILD)/ebr_bank/3_place.odb,$(ebr_bank_inputs),5_3_eco))
 $(eval $(call flow_route,ebr_repl,$(FLOW_BUILD)/ebr_repl/3_place.odb,$(ebr_repl_inputs),5_2_route))
+
+# repair on the routed bank
+# The bank's last setup and slew misses are seen only with the vias'
+# resistance, which the flow's extraction leaves out, so they are repaired
+# on the routed database.
+$(FLOW_BUILD)/ebr_bank/5_3_eco.sum: $(FLOW_BUILD)/ebr_bank/5_2_route.odb flow-force
+	$(call flow_stamp,$< $(ebr_bank_inputs) flow/scripts/eco.tcl)
+
+$(FLOW_BUILD)/ebr_bank/5_3_eco.odb: $(FLOW_BUILD)/ebr_bank/5_3_eco.sum
+	$(call flow_openroad,ebr_bank,5_3_eco,flow/scripts/eco.tcl,$(route_corners))
 
 # floorplan and scan targets
 check_floorplan = LEVEL=$(1) ODB=$(2) SETTINGS=flow/$(1)/settings.tcl \
