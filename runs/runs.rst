@@ -50,6 +50,16 @@ P8   ebr_top     18f3ba6     placement    -29.6   -0.06  n/a   n/a       n/a  37
 T1   ebr_top     6dae791     clock tree   -318.5  -110   +9.2  n/a       n/a  40,669        6,564
 T1   ebr_top     5704e52     global rte   n/a     n/a    n/a   147,708   n/a  40,669        6,564
 T2   ebr_top     5e9944a     global rte   n/a     n/a    n/a   63,916    n/a  see record    n/a
+R4   ebr_bank    909bb2d     clock tree   +25.5   0      +10   n/a       n/a  22,177        3,380
+R4   ebr_bank    909bb2d     global rte   +7.8    0      +10   0         n/a  22,695        3,466
+R4   ebr_bank    909bb2d     routed       n/a     n/a    n/a   0         0    22,695        3,466
+R5   ebr_repl    909bb2d     clock tree   +173.2  0      +10   n/a       n/a  6,117         914
+R5   ebr_repl    909bb2d     global rte   +152.8  0      +8.9  0         n/a  6,151         917
+R5   ebr_repl    909bb2d     routed       n/a     n/a    n/a   0         0    6,151         917
+R6   ebr_bank    see record  repair, rte  n/a     n/a    n/a   n/a       0    22,700        n/a
+P9   ebr_top     909bb2d     placement    -42.6   -3.3   n/a   n/a       n/a  37,198        6,147
+T3   ebr_top     5c259d7     clock tree   -273.2  -57    +8.8  n/a       n/a  41,091        6,589
+T3   ebr_top     dcc08af     global rte   -517.5  -379   -54   1,727     n/a  41,091        6,589
 ===  ==========  ==========  ===========  ======  =====  ====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -61,6 +71,12 @@ its global routing was stopped with the overflow of its first pass
 (``runs/top_route_first.rst``). T2 is an experiment on scratch copies with
 M6 open over the partitions between their shapes, globally routed at
 placement with no extra pass; its abstracts are not made by the flow.
+R4 and R5 route the partitions' signals on M2 to M5 and leave M6 to their
+straps; P9 and T3 place and route the top on their views
+(``runs/top_route_second.rst``). R6 is the bank's repair stage on R4's
+routed database, with every signal net routed again; the top's T3 was
+built on the bank views of R4, before R6. T3's global route figures are
+the flow's estimate after routing, with no repair at that stage.
 
 Sign-off runs
 -------------
@@ -74,6 +90,9 @@ S3   ebr_bank    FAIL (electrical)             slew 0.477 ns on 78 SE pins; setu
                                                hold +6.8 ps
 S4   ebr_bank    OPEN (electrical pending)     the same databases as S3, pending list written
 S5   ebr_repl    PASS, 27 checks               rebuilt final database, same figures as S2
+S6   ebr_repl    PASS, 27 checks               R5; setup +174 ps, hold +8.2 ps (recorded)
+S7   ebr_bank    FAIL (slack), electrical      R4; setup -29.1 ps on 10 endpoints, slew 0.3222 ns
+                 open                          on 3 pins (recorded)
 ===  ==========  ============================  =================================================
 
 ``ebr_top`` has no routed database, so no sign-off run of it exists yet.
@@ -104,4 +123,6 @@ Records
   sign-off runs (R1 to R3, S1 to S3), and the repair stage that failed.
 - ``top_route_first.rst``: the top's clock tree trials and the overflow of
   its first global routing (T1).
+- ``top_route_second.rst``: M6 over the partitions, the bank's repair
+  stage, the balanced top tree and the routed top (R4 to R6, P9, T3).
 - ``mutants_first.rst``: the first mutant runs (M1, M2) and the tests they called for.
