@@ -15,10 +15,25 @@ set_global_routing_layer_adjustment M2-$signal_top_layer 0.25
 pin_access
 global_route -congestion_iterations 15 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose -allow_congestion
 
-# No repair follows global routing at the top. On run T3 repair_design
-# made no visible progress in 15 minutes on 42,076 nets, with or without a
-# slew margin; the clock tree stage has repaired slew and hold (10 ps
-# margin) on placement estimates, and sign-off reads the routed result.
+# repair on routed wires
+# The routes around and over the partitions are far longer than placement
+# estimated (796 pins over the slew limit on run T3). repair_design takes
+# about 20 minutes here: 35,000 of the 42,076 nets were done after 15.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+# Setup repair is left out at the top: on the first tree the resizer
+# worked for over five minutes on one endpoint without a move, so setup
+# misses are read at sign-off. Hold is repaired with the scan enable free,
+# so that shift paths get hold buffers too.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_timing.rpt
 check_placement
 
 # reports
