@@ -93,6 +93,8 @@ S5   ebr_repl    PASS, 27 checks               rebuilt final database, same figu
 S6   ebr_repl    PASS, 27 checks               R5; setup +174 ps, hold +8.2 ps (recorded)
 S7   ebr_bank    FAIL (slack), electrical      R4; setup -29.1 ps on 10 endpoints, slew 0.3222 ns
                  open                          on 3 pins (recorded)
+S8   ebr_bank    OPEN (electrical pending)     R6; setup +11.4 ps, hold +7.6 ps; slew 0.3293 ns
+                                               on 8 pins at SS, 0.3346 ns at FF (recorded)
 ===  ==========  ============================  =================================================
 
 ``ebr_top`` has no routed database, so no sign-off run of it exists yet.

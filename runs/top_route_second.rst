@@ -2,8 +2,9 @@ Second pass: M6 over the partitions, balanced top tree, routed top
 ===================================================================
 
 Runs R4 and R5 routed the partitions again with their signals kept below
-M6, P9 and T3 placed the top and built its clock tree on their views, and
-S6 to S8 are the sign-off runs that followed. Timing in this record is the
+M6, R6 repaired the routed bank, P9 and T3 placed and routed the top on
+the partitions' views, and S6 to S8 are the sign-off runs of the
+partitions. Timing in this record is the
 flow's own at the slow corner unless a sign-off run is named.
 
 M6 over the partitions
@@ -53,6 +54,7 @@ R2, global route            +6.6         +9.5      2 pins    flow
 S3, sign-off of R2          +0.5         +6.8      78 pins   signoff run
 R4, global route            +7.8         +10.0     none      flow
 S7, sign-off of R4          -29.1        +7.2      3 pins    signoff run
+S8, sign-off of R6          +11.4        +7.6      8 pins    signoff run
 ==========================  ===========  ========  ========  ====================
 
 The slew misses fell to three pins at 0.3222 ns, 2.2 ps over, but setup at
@@ -72,6 +74,13 @@ first half of its first pass, against 2,075 for the bank's whole first
 route, and was stopped. The stage therefore clears every signal wire and
 routes the bank again on its guides (R6). That route ended with no
 violation after 68 minutes at six threads (4,095 s for the whole stage).
+
+Sign-off of R6 (S8) passed setup and hold, but eight other pins are now
+over the slew limit, at 0.3293 ns at SS and 0.3346 ns at FF (worst
+``_33655_/A2``). The stage repaired slew on the old wires and then routed
+every net again, so the new routes were never checked. A second round with
+a larger slew margin, or a slew check on the new routes before the stage
+ends, is the next step.
 
 Clock tree of the top
 ---------------------
