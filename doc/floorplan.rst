@@ -149,8 +149,11 @@ that pass over it.
 Routing layers
 --------------
 
-The partitions route on M1 to M6 and the top on M7 as well. Signal pins of
-the partitions are on M5, and their supply pins on M6.
+The partitions route signals and clock on M2 to M5, and M6 holds only
+their supply straps, which are also their supply pins. Signal pins of the
+partitions are on M5. The top routes on M2 to M7, and over a partition on
+M6 between its straps and on M7. A partition's abstract therefore blocks
+M1 to M5 whole and M6 only under its straps.
 
 Partition port budgets
 ----------------------

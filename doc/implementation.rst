@@ -32,12 +32,19 @@ tree. Their path to the gate runs across the core, and it starts late on a
 leaf clock and ends early at the gate, which gives it the better part of a
 cycle.
 
-A partition's gate drives a single clock pin, while the top's gated core
-tree is many levels deep. Delay cells (HB4xp67) are therefore put in front
-of each partition's clock pin until its registers, counted with the
-latency inside the partition that its slow view gives, arrive with the mean
-of the top's registers. The session SRAM's clock pin gets its own buffer
-as in the partitions.
+The gated core tree is deeper than the ungated and ``clk_reg`` trees, and
+the registers on port paths must be clocked close to the mean arrival.
+Each early leaf buffer of those trees therefore gets delay cells in front
+of it, one a pass (HB4xp67, HB2xp67 or HB1xp67, by what is missing), until
+its registers arrive within 30 ps of the core gate's mean. Leaves that
+clock a relay flop or the divider flop keep their early clock, because
+those flops drive the gates' enables.
+
+A partition's gate drives a single clock pin. Delay cells are put in front
+of each partition's clock pin in the same way, until its registers,
+counted with the latency inside the partition that its slow view gives,
+arrive with the mean of the top's registers. The session SRAM's clock pin
+gets its own buffer as in the partitions.
 
 Repair
 ------
@@ -50,20 +57,28 @@ platform's dont-use list bars, are freed for hold repair. Port budgets count
 from the mean clock arrival, so the constraints are read again once the tree
 exists.
 
-At the top only hold is repaired after the tree. On the first top tree the
-resizer made no setup move in more than five minutes on a single endpoint,
-so the setup misses are left for sign-off to report. The scan enable is left
-free in the flow, so that shift paths get hold buffers too. The top's global
-routing keeps a route that still overflows after 15 extra iterations, so
-that the detailed router and sign-off show where the top lacks tracks.
+At the top only slew and hold are repaired after the tree and after global
+routing. On the first top tree the resizer made no setup move in more than
+five minutes on a single endpoint, so the setup misses are left for
+sign-off to report. The scan enable is left free in the flow, so that shift
+paths get hold buffers too. The top's global routing keeps a route that
+still overflows after 15 extra iterations, so that the detailed router and
+sign-off show where the top lacks tracks. Repair after the top's global
+route takes about 20 minutes for its 42,000 nets.
+
+In the partitions' global routing stage, slew is repaired again after setup
+repair with a 30% margin, and a second setup repair clones no gates,
+because cloned drivers left slew misses behind.
 
 The flow's own extraction gives vias no resistance, because the technology
 LEF has none, while sign-off extracts with the platform's resistance per
-cut. Slew on long nets is therefore repaired against wires that are a
-little fast. On ``ebr_bank`` the scan-enable nets of the request queue end
-at 0.48 ns at the slow corner against the limit of 0.32 ns. A repair stage
-on the routed database is the planned cure, and its first version did not
-route to completion.
+cut. Slew and setup on long nets are therefore repaired against wires that
+are a little fast. The bank has a repair stage on its routed database
+(``5_3_eco``). It extracts with the platform's resistance per cut set on
+the cut layers, reads the result back for both corners, repairs slew,
+setup and hold with every placed cell locked, and routes every signal net
+again on its guides. Routing only the changed nets on the old wires did
+not converge.
 
 Hand-off views
 --------------

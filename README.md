@@ -12,7 +12,7 @@ four copies of `ebr_bank` and one `ebr_repl`, 22 SRAMs in all.
 
 ![placed top level](doc/images/ebr_top_place.png)
 
-The picture is the placed top level (run P8 in `runs/runs.rst`): the four
+The picture is the placed top level (run P9 in `runs/runs.rst`): the four
 banks as a 2 x 2 cluster with crossbar strips north and south of it, the
 replication partition upright east of it, the session SRAM in the west
 column. It was drawn by `flow/scripts/top_image.tcl` and reduced to 1,200
@@ -21,40 +21,44 @@ pixels with ImageMagick's `convert`. The routed partitions are in
 
 ## Status
 
-The RTL is frozen. The design is not signed off. Both partitions are
-routed to GDS and have had whole `signoff run`s in both modes (`func`,
-`shift`) at the slow, typical and fast corners: `ebr_repl` passes and
-`ebr_bank` is open on slew. The top level has its clock tree, but its
-global routing overflows, because the partitions' abstracts leave only the
-vertical M7 over them (`runs/top_route_first.rst`). So the top has no GDS
-and no sign-off run yet, and the own checks that need its final netlist
-have not run. Every known miss is listed in `signoff/pending`.
+The RTL is frozen. The design is not signed off. Both partitions route
+their signals on M2 to M5 and leave M6 to their supply straps, so the top
+routes over them on M6 and M7. `ebr_repl` passes `signoff run` in both
+modes (`func`, `shift`) at the slow, typical and fast corners. `ebr_bank`
+passes it but for slew on 8 pins, 3% to 5% over the limit, after a repair
+stage on its routed database. The top level is placed and has a balanced
+clock tree, and its global route overflows on only 1,727 gcell edges of M7
+(147,708 before), but the top has no GDS and no sign-off run yet, and the
+own checks that need its final netlist have not run
+(`runs/top_route_second.rst`). Every known miss is listed in
+`signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| header interval, `+test=workload` | at most 2,000 milli-cycles | 2000 | S2 to S5 |
-| replica interval, `+test=flood` | at most 1,000 milli-cycles | 1000 | S2 to S5 |
-| unicast latency without bank conflicts | at most 16 cycles | 15 (14 on an idle block) | S2 to S5 |
+| header interval, `+test=workload` | at most 2,000 milli-cycles | 2000 | S6, S8 |
+| replica interval, `+test=flood` | at most 1,000 milli-cycles | 1000 | S6, S8 |
+| unicast latency without bank conflicts | at most 16 cycles | 15 (14 on an idle block) | S6, S8 |
 | coverage of lines and branches | 90% | top 99.8% and 99.6%, bank 99.3% and 98.5%, replication 100% | d9648e2 |
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 26/30 and 20/20 | M3 to M5 |
-| `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +212 ps, hold +8 ps | S5, e7ec4e8 |
-| `ebr_bank` sign-off | SIGNOFF PASS | OPEN: slew 0.477 ns on 78 SE pins against 0.32 ns; setup +0.5 ps, hold +6.8 ps | S4, e7ec4e8 |
-| `ebr_top` sign-off | SIGNOFF PASS | not run: global routing overflows on 147,708 gcell edges | T1 |
-| top setup after the clock tree | no negative slack | WNS -318.5 ps, TNS -110 ns at SS (flow estimate) | T1 |
-| top hold after the clock tree | no negative slack | +9.2 ps at SS and FF (flow estimate), 2,494 hold buffers | T1 |
-| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | top registers 294 to 763 ps, mean 612 ps; `clk_reg` 500 to 556 ps (flow estimate) | T1 |
-| skew | 100 ps | not met on the first top tree: gated core against ungated registers about 290 ps | T1 |
-| egress port flop latency | about 300 ps (specification, Clock gating) | 381 to 429 ps at SS (flow estimate) | T1 |
-| bank outline and utilization | square, 52% | 136.08 x 136.08 um, 51.3% placed | P3 |
-| replication outline and utilization | 2:1, 54% | die 65.88 x 127.44 um (1.934, not met; core 2:1), 53.2% placed | P4 |
-| top outline | 2:1 | 669.60 x 337.02 um (1.987) | P8 |
-| channels between partitions | at most 10 um | 9.94 to 9.99 um | P8 |
-| SLVT share | at most 25% of cells | bank 16.1%, replication 8.5% (routed), top 6.3% (placed), block 13.0% | R2, R3, P8 |
-| scan chains | 16 of at most 1,400 flops at the top | bank 4 x 854 to 855 and replication 4 x 270 to 271 shift on the routed netlists; top 1,337 to 1,339 on the placed netlist | own script |
+| `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +174 ps, hold +8.2 ps | S6, 909bb2d |
+| `ebr_bank` sign-off | SIGNOFF PASS | OPEN: slew 0.3293 ns at SS and 0.3346 ns at FF on 8 pins against 0.32 ns; setup +11.4 ps, hold +7.6 ps | S8, 4198278 |
+| `ebr_top` sign-off | SIGNOFF PASS | not run: the top is not yet routed | T3 |
+| top global route overflow | none | 1,727 gcell edges, all on M7 | T3, dcc08af |
+| top setup after the clock tree | no negative slack | WNS -273 ps, TNS -57 ns at SS (flow estimate); -517 ps after global routing without repair | T3 |
+| top hold after the clock tree | no negative slack | +8.8 ps at SS and FF (flow estimate), 2,653 hold buffers | T3 |
+| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | top registers 415 to 748 ps, mean 649 ps; `clk_reg` 621 to 743 ps; partition pins 529 to 541 ps plus 86 to 94 ps inside (flow estimate) | T3 |
+| skew | 100 ps | not met: 624 to 748 ps on the gated core, relay leaves from 415 ps (flow estimate) | T3 |
+| port registers against the mean clock arrival | close to the mean (sign-off clocks check) | 622 to 643 ps against a mean of 649 ps (flow estimate) | T3 |
+| bank outline and utilization | square, 52% | 136.08 x 136.08 um, 51.3% placed, 52.3% final | P3, R6 |
+| replication outline and utilization | 2:1, 54% | die 65.88 x 127.44 um (1.934, not met; core 2:1), 53.2% placed, 53.8% final | P4, R5 |
+| top outline | 2:1 | 669.60 x 337.02 um (1.987) | P9 |
+| channels between partitions | at most 10 um | 9.94 to 9.99 um | P9 |
+| SLVT share | at most 25% of cells | bank 16.1%, replication 8.6% (routed), top 6.1% (placed), block 13.0% | R4, R5, P9 |
+| scan chains | 16 of at most 1,400 flops at the top | bank 4 and replication 4 chains shift on the final netlists of R6 and R5; top 1,337 to 1,339 on the placed netlist of P8 | own script |
 | four-state reset | no control output unknown after reset | 4 reset orders, 0 unknown samples | own script, CI |
 | idle standard-cell power | at most 15% of full load | 5.35% on the placed netlists with estimated wires; not run on routed ones | own script |
 | flat timing across the hierarchy | no negative slack | not run: no routed top | |
-| static IR drop | 1% in a partition, 2% at the top | partitions pass their 1% | S4, S5 |
+| static IR drop | 1% in a partition, 2% at the top | partitions pass their 1%; the top's sources are the chip's via points on its M7 straps (`make power-sources`) | S6, S8 |
 
 Runs are listed in `runs/runs.rst` with their commits; figures marked as
 flow estimates come from the flow's own timing, not from sign-off. The
