@@ -78,9 +78,9 @@ violation after 68 minutes at six threads (4,095 s for the whole stage).
 Sign-off of R6 (S8) passed setup and hold, but eight other pins are now
 over the slew limit, at 0.3293 ns at SS and 0.3346 ns at FF (worst
 ``_33655_/A2``). The stage repaired slew on the old wires and then routed
-every net again, so the new routes were never checked. A second round with
-a larger slew margin, or a slew check on the new routes before the stage
-ends, is the next step.
+every net again, so the new routes were never checked. The stage's slew
+margin was then raised from 10% to 25% (commit after S8); that version has
+not been run.
 
 Clock tree of the top
 ---------------------

@@ -38,7 +38,10 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 set_global_routing_layer_adjustment M2-$signal_top_layer 0.25
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# Every net is routed again after the repairs, so the slew margin must
+# cover routes that differ from those the repairs saw: with 10% the
+# rerouted bank had 8 pins up to 5% over the limit (run S8).
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 15 -skip_gate_cloning
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 foreach inst [$block getInsts] {
