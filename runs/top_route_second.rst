@@ -129,3 +129,48 @@ only the clock port, so a path between them carries about 10% of the
 650 ps latency as pessimism. ``u_counters.drop_q`` is clocked at 640 ps
 late and 546 ps early. A shorter tree, or relay flops placed between the
 requesters and the gates, are the next steps.
+
+Global and detailed routing of the top
+--------------------------------------
+
+T3's global route kept 1,727 gcell edges over capacity on M7 after its 15
+extra passes. Its repairs were stopped twice, after 15 and 20 minutes,
+because ``repair_design`` had not yet written a progress line, and the
+detailed route was started from the global route with no repair after it
+(commit dcc08af). The flow's estimate on that route shows how far the
+routes around and over the partitions are from placement's:
+
+.. code-block:: text
+
+   max slew: 796 pins over the limit, worst _42753_/A 1345.2 ps (limit 320)
+   worst slack max -517.48
+   worst slack min -53.62
+   tns max -379333.94
+
+A separate run of the global route with its repairs, on the same tree and
+the bank's views after R6, took about 20 minutes for ``repair_design``
+(458 slew violations, 797 buffers on 455 nets) and found 293 hold
+violations after it (worst -48.8 ps). The repairs are back in
+``flow/scripts/top_global_route.tcl``.
+
+The detailed route ran at eight threads and converges slowly:
+
+==========  ============  ==========
+pass        violations    minutes
+==========  ============  ==========
+0           16,986        50
+1           2,105         55
+==========  ============  ==========
+
+It was still in its third pass when the session's runs ended, so the top
+has no routed database, GDS or sign-off run.
+
+Not run
+-------
+
+Detailed routing of the top to completion, its GDS, ``signoff run`` on
+``ebr_top``, the top's hand-off views, flat timing, the clock figures
+through the hierarchy and idle power on final netlists, the top's scan
+shift on a final netlist, and the bank's repair stage with the 25% slew
+margin. The scan shift simulation passed on the final netlists of R6
+(bank, 4 chains) and R5 (replication, 4 chains).
