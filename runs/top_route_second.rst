@@ -162,7 +162,7 @@ pass        violations    minutes
 1           2,105         55
 ==========  ============  ==========
 
-It was still in its third pass when the session's runs ended, so the top
+It was still in its third pass when it was stopped, so the top
 has no routed database, GDS or sign-off run.
 
 Not run

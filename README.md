@@ -28,8 +28,8 @@ modes (`func`, `shift`) at the slow, typical and fast corners. `ebr_bank`
 passes it but for slew on 8 pins, 3% to 5% over the limit, after a repair
 stage on its routed database. The top level is placed and has a balanced
 clock tree, and its global route overflows on only 1,727 gcell edges of M7
-(147,708 before). Its detailed routing had not finished when the runs
-ended (2,105 violations after two passes of about 50 minutes), so the top
+(147,708 before). Its detailed routing was stopped before it finished
+(2,105 violations after two passes of about 50 minutes), so the top
 has no GDS and no sign-off run yet, and the own checks that need its final
 netlist have not run
 (`runs/top_route_second.rst`). Every known miss is listed in
