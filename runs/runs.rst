@@ -60,7 +60,7 @@ R6   ebr_bank    see record  repair, rte  n/a     n/a    n/a   n/a       0    22
 P9   ebr_top     909bb2d     placement    -42.6   -3.3   n/a   n/a       n/a  37,198        6,147
 T3   ebr_top     5c259d7     clock tree   -273.2  -57    +8.8  n/a       n/a  41,091        6,589
 T3   ebr_top     dcc08af     global rte   -517.5  -379   -54   1,727     n/a  41,091        6,589
-T3   ebr_top     dcc08af     routing      n/a     n/a    n/a   1,727     n/a  not finished  n/a
+T3   ebr_top     dcc08af     routed       n/a     n/a    n/a   1,727     0    41,091        6,589
 ===  ==========  ==========  ===========  ======  =====  ====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -78,7 +78,9 @@ straps; P9 and T3 place and route the top on their views
 routed database, with every signal net routed again; the top's T3 was
 built on the bank views of R4, before R6. T3's global route figures are
 the flow's estimate after routing, with no repair at that stage. Its
-detailed routing had 2,105 violations after two passes and did not finish.
+detailed routing ended with no violation after seven passes (2 h 10 min),
+and its final database and GDS were written by hand with the flow's
+scripts, since the bank's views had changed under the make targets.
 
 Sign-off runs
 -------------

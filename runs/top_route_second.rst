@@ -149,28 +149,43 @@ routes around and over the partitions are from placement's:
 
 A separate run of the global route with its repairs, on the same tree and
 the bank's views after R6, took about 20 minutes for ``repair_design``
-(458 slew violations, 797 buffers on 455 nets) and found 293 hold
-violations after it (worst -48.8 ps). The repairs are back in
-``flow/scripts/top_global_route.tcl``.
+(458 slew violations, 797 buffers on 455 nets), then repaired 293 hold
+violations (worst -48.8 ps) with 231 buffers, to +10.0 ps. Setup after it
+was WNS -633.9 ps and TNS -612 ns, worse than without the repairs, because
+the new buffers sit on the long routes around the partitions. The repairs
+are back in ``flow/scripts/top_global_route.tcl``, and the top's long
+routes need buffers placed along them, or a floorplan that shortens them,
+before its setup can close.
 
-The detailed route ran at eight threads and converges slowly:
+The detailed route ran at eight threads. Its first two passes took about
+50 minutes each, and it ended with no violation after seven passes, in
+2 hours 10 minutes (7,796 s, 26 GB):
 
-==========  ============  ==========
-pass        violations    minutes
-==========  ============  ==========
-0           16,986        50
-1           2,105         55
-==========  ============  ==========
+==========  ============
+pass        violations
+==========  ============
+0           16,986
+1           2,105
+2           1,512
+3           30
+4 and 5     7
+6           0
+==========  ============
 
-It was still in its third pass when it was stopped, so the top
-has no routed database, GDS or sign-off run.
+The routed top has 821,175 um of wire and 522,122 vias. Its final
+database and GDS were written from it with ``flow/scripts/final.tcl`` and
+the flow's GDS merge, run by hand because the bank's views had changed
+under the make targets. The final stage's own timing report (setup
++98 ps, hold -122 ps at SS) disagrees with every estimate before it and
+was not compared with sign-off. No ``signoff run`` of ``ebr_top`` was
+made, and a clean build routes the top again on the repaired bank's views
+with the global route repairs in place.
 
 Not run
 -------
 
-Detailed routing of the top to completion, its GDS, ``signoff run`` on
-``ebr_top``, the top's hand-off views, flat timing, the clock figures
-through the hierarchy and idle power on final netlists, the top's scan
-shift on a final netlist, and the bank's repair stage with the 25% slew
-margin. The scan shift simulation passed on the final netlists of R6
+``signoff run`` on ``ebr_top``, the top's hand-off views, flat timing, the
+clock figures through the hierarchy and idle power on final netlists, the
+top's scan shift on a final netlist, and the bank's repair stage with the
+25% slew margin. The scan shift simulation passed on the final netlists of R6
 (bank, 4 chains) and R5 (replication, 4 chains).
