@@ -10,14 +10,15 @@ in per-session order on a 64-bit egress. It is built in ASAP7 at 1.0 GHz as
 three levels: `ebr_top` with the classifier and the 2048x39 session SRAM,
 four copies of `ebr_bank` and one `ebr_repl`, 22 SRAMs in all.
 
-![placed top level](doc/images/ebr_top_place.png)
+![routed top level](doc/images/ebr_top_route.png)
 
-The picture is the placed top level (run P9 in `runs/runs.rst`): the four
+The picture is the routed top level (run T3 in `runs/runs.rst`): the four
 banks as a 2 x 2 cluster with crossbar strips north and south of it, the
 replication partition upright east of it, the session SRAM in the west
-column. It was drawn by `flow/scripts/top_image.tcl` and reduced to 1,200
-pixels with ImageMagick's `convert`. The routed partitions are in
-`doc/images/ebr_bank_route.png` and `doc/images/ebr_repl_route.png`.
+column. The top crosses the partitions on M7 (upright) and on M6 between
+their straps. It was drawn by `flow/scripts/layout_image.tcl` and reduced
+to 1,200 pixels with ImageMagick's `convert`. The placed top of run P9 and
+the routed partitions are in `doc/images/`.
 
 ## Status
 
