@@ -177,8 +177,10 @@ database and GDS were written from it with ``flow/scripts/final.tcl`` and
 the flow's GDS merge, run by hand because the bank's views had changed
 under the make targets. The final stage's own timing report (setup
 +98 ps, hold -122 ps at SS) disagrees with every estimate before it and
-was not compared with sign-off. No ``signoff run`` of ``ebr_top`` was
-made, and a clean build routes the top again on the repaired bank's views
+was not compared with sign-off. No whole ``signoff run`` of ``ebr_top``
+was made. A partial one (``--only placement,macros,grid,routing``) passed
+placement, 4 of 4 items, after 885 s; its other checks had not ended when
+it was stopped. A clean build routes the top again on the repaired bank's views
 with the global route repairs in place.
 
 Not run
