@@ -58,6 +58,7 @@ own-check-tests: own-check-tests-simulation
 own-check-tests-simulation:
 	bash tests/scan/bad_chain.sh
 	bash tests/reset_x/reset_removed.sh
+	bash tests/bench/table_hold_bad.sh
 	bash tests/power/idle_power_bad.sh
 
 # idle standard-cell power against the workload on the final netlists

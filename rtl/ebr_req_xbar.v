@@ -50,6 +50,15 @@ module ebr_req_xbar (
   reg table_seen;
   reg [2:0] barrier;
 
+  // the table request, held here from the cycle it is first seen
+  reg table_write;
+  reg [1:0] table_bank;
+  reg [7:0] table_set;
+  reg [1:0] table_way;
+  reg [4:0] table_tag;
+  reg [119:0] table_data;
+  reg [15:0] table_inject;
+
   reg [3:0] credit_in;
   reg [3:0] credit [0:3];
   reg [3:0] credit_ok;
@@ -173,17 +182,37 @@ module ebr_req_xbar (
     end
   end
 
+  // The table engine holds a request and its fields steady from tfdb_valid
+  // until tfdb_ready, and shares this unit's reset, so tfdb_valid is high
+  // whenever table_seen is. The request is copied while table_seen is low
+  // and kept once it is set, so that the slot choice and the bank port
+  // registers see only this unit's flops: from the table engine's flops
+  // they failed setup on 1,185 endpoints at global route (run T7). The
+  // testbench asserts that table_seen implies tfdb_valid and that the
+  // fields stay steady while it is set.
+  always @(posedge clk) begin
+    if (!table_seen) begin
+      table_write <= tfdb_write;
+      table_bank <= tfdb_bank;
+      table_set <= tfdb_set;
+      table_way <= tfdb_way;
+      table_tag <= tfdb_tag;
+      table_data <= tfdb_data;
+      table_inject <= tfdb_inject;
+    end
+  end
+
   // slot choice
-  assign table_ready = tfdb_valid & table_seen & (barrier == 3'd0);
-  assign table_go = table_ready & credit_ok[tfdb_bank];
+  assign table_ready = table_seen & (barrier == 3'd0);
+  assign table_go = table_ready & credit_ok[table_bank];
   assign head_go = !table_go & head_valid & credit_ok[head_bank];
   assign pop = head_go;
   assign tfdb_ready = table_go;
 
-  assign send[0] = table_go ? (tfdb_bank == 2'd0) : (head_go & (head_bank == 2'd0));
-  assign send[1] = table_go ? (tfdb_bank == 2'd1) : (head_go & (head_bank == 2'd1));
-  assign send[2] = table_go ? (tfdb_bank == 2'd2) : (head_go & (head_bank == 2'd2));
-  assign send[3] = table_go ? (tfdb_bank == 2'd3) : (head_go & (head_bank == 2'd3));
+  assign send[0] = table_go ? (table_bank == 2'd0) : (head_go & (head_bank == 2'd0));
+  assign send[1] = table_go ? (table_bank == 2'd1) : (head_go & (head_bank == 2'd1));
+  assign send[2] = table_go ? (table_bank == 2'd2) : (head_go & (head_bank == 2'd2));
+  assign send[3] = table_go ? (table_bank == 2'd3) : (head_go & (head_bank == 2'd3));
 
   assign head_kind = {1'b0, head_learn};
   assign head_tag = head_learn ? 5'd0 : head_extra[4:0];
@@ -201,21 +230,22 @@ module ebr_req_xbar (
       end
 
       // A waiting table request owns its bank's slot whether or not a credit is
-      // there, so the data select leaves out the credit and only the enable sees it.
+      // there, so the data select leaves out the credit. The bank takes these
+      // fields only with req_valid, so they load in every cycle: with send as
+      // their enable, its fanout of 153 flops a bank set the worst setup
+      // paths at global route (run T7).
       wire table_here;
       wire [3:0] credit_next;
 
-      assign table_here = table_ready & (tfdb_bank == b);
+      assign table_here = table_ready & (table_bank == b);
 
       always @(posedge clk) begin
-        if (send[b]) begin
-          req_kind[2*b+1:2*b] <= table_here ? {1'b1, tfdb_write} : head_kind;
-          req_set[8*b+7:8*b] <= table_here ? tfdb_set : head_set;
-          req_way[2*b+1:2*b] <= table_here ? tfdb_way : 2'd0;
-          req_tag[5*b+4:5*b] <= table_here ? tfdb_tag : head_tag;
-          req_data[120*b+119:120*b] <= table_here ? tfdb_data : head_data;
-          req_inject[16*b+15:16*b] <= table_here ? tfdb_inject : 16'd0;
-        end
+        req_kind[2*b+1:2*b] <= table_here ? {1'b1, table_write} : head_kind;
+        req_set[8*b+7:8*b] <= table_here ? table_set : head_set;
+        req_way[2*b+1:2*b] <= table_here ? table_way : 2'd0;
+        req_tag[5*b+4:5*b] <= table_here ? table_tag : head_tag;
+        req_data[120*b+119:120*b] <= table_here ? table_data : head_data;
+        req_inject[16*b+15:16*b] <= table_here ? table_inject : 16'd0;
       end
 
       // queue credits, with a registered nonzero flag

@@ -34,6 +34,9 @@ done
 step reset_x scripts/reset_x.sh
 step reset_x_bad_input bash tests/reset_x/reset_removed.sh
 
+# the bench's table request hold check, on an engine that drops its request
+step table_hold_bad_input bash tests/bench/table_hold_bad.sh
+
 # bank through global placement, held to its floorplan and scan targets
 step flow_bank make ci-flow
 step early_ebr_bank signoff run signoff/ebr_bank.toml --early build/ebr_bank/3_1_global_place.odb --out build/ci/early_ebr_bank

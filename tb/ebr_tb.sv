@@ -155,6 +155,7 @@ module ebr_tb;
 `endif
 `ifdef EBR_GATE_INPUT_CHECKS
   `include "ebr_tb_gate_inputs.svh"
+  `include "ebr_tb_rtl_checks.svh"
 `endif
 
   initial begin
