@@ -8,18 +8,18 @@ ebr_bank,bench_replica_interval_milli,1000
 ebr_bank,bench_steady_end_ns,9266
 ebr_bank,bench_steady_start_ns,6068
 ebr_bank,bench_unicast_latency_max,15
-ebr_bank,cell_area_um2,3400.73
+ebr_bank,cell_area_um2,3402.4
 ebr_bank,core_area_um2,17360.7
 ebr_bank,die_area_um2,18517.8
 ebr_bank,excepted_endpoints,0
 ebr_bank,exceptions,1
-ebr_bank,hold_slack_ns,0.007668
+ebr_bank,hold_slack_ns,0.007627
 ebr_bank,period_ns,1
-ebr_bank,power_mw,22.0384
-ebr_bank,setup_slack_ns,-0.015239
+ebr_bank,power_mw,22.0375
+ebr_bank,setup_slack_ns,0.006307
 ebr_bank,synth_cells,22365
 ebr_bank,timed_endpoints,18481
-ebr_bank,wire_length_um,219772
+ebr_bank,wire_length_um,219824
 ebr_repl,bench_cycles,13930
 ebr_repl,bench_header_interval_milli,2000
 ebr_repl,bench_idle_end_ns,16030

@@ -4,7 +4,6 @@ set ::clock_tree_built 1
 load_stage 5_2_route
 read_constraints
 set_propagated_clock [all_clocks]
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set block [ord::get_db_block]
 
 # parasitics of the routed wires
@@ -43,6 +42,10 @@ global_route -start_incremental
 # rerouted bank had 8 pins up to 5% over the limit (run S8).
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 15 -skip_gate_cloning
+# The delay cells serve hold repair alone: freed before repair_design, an
+# HB1 became a repeater on the SRAM read path that set the bank's worst
+# setup slack (-15.2 ps, run S9).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 foreach inst [$block getInsts] {
     set name [$inst getName]
