@@ -36,38 +36,44 @@ Slack in ps from the flow's own timing at the slow corner, from the clock
 tree on with propagated clocks; hold is the worst over the slow and fast
 corners that the repairs saw. DRC is the detailed router's count.
 
-===  ==========  ==========  ===========  ======  =====  ====  ========  ===  ============  ========
-run  level       commit      stage        WNS     TNS    hold  overflow  DRC  cells         area um2
-===  ==========  ==========  ===========  ======  =====  ====  ========  ===  ============  ========
-R1   ebr_bank    working     clock tree   -19.0   -0.02  +9.3  n/a       n/a  22,366        n/a
-R2   ebr_bank    18f3ba6     clock tree   +23.9   0      +10   n/a       n/a  22,215        3,383
-R2   ebr_bank    18f3ba6     global rte   +6.6    0      +9.5  0         n/a  22,345        3,395
-R2   ebr_bank    18f3ba6     routed       n/a     n/a    n/a   0         0    22,345        3,395
-R3   ebr_repl    18f3ba6     clock tree   +177.7  0      +10   n/a       n/a  6,124         914
-R3   ebr_repl    18f3ba6     global rte   +175.3  0      +10   0         n/a  6,158         917
-R3   ebr_repl    18f3ba6     routed       n/a     n/a    n/a   0         0    6,158         917
-P8   ebr_top     18f3ba6     placement    -29.6   -0.06  n/a   n/a       n/a  37,134        6,144
-T1   ebr_top     6dae791     clock tree   -318.5  -110   +9.2  n/a       n/a  40,669        6,564
-T1   ebr_top     5704e52     global rte   n/a     n/a    n/a   147,708   n/a  40,669        6,564
-T2   ebr_top     5e9944a     global rte   n/a     n/a    n/a   63,916    n/a  see record    n/a
-R4   ebr_bank    909bb2d     clock tree   +25.5   0      +10   n/a       n/a  22,177        3,380
-R4   ebr_bank    909bb2d     global rte   +7.8    0      +10   0         n/a  22,695        3,466
-R4   ebr_bank    909bb2d     routed       n/a     n/a    n/a   0         0    22,695        3,466
-R5   ebr_repl    909bb2d     clock tree   +173.2  0      +10   n/a       n/a  6,117         914
-R5   ebr_repl    909bb2d     global rte   +152.8  0      +8.9  0         n/a  6,151         917
-R5   ebr_repl    909bb2d     routed       n/a     n/a    n/a   0         0    6,151         917
-R6   ebr_bank    see record  repair, rte  n/a     n/a    n/a   n/a       0    22,700        n/a
-P9   ebr_top     909bb2d     placement    -42.6   -3.3   n/a   n/a       n/a  37,198        6,147
-T3   ebr_top     5c259d7     clock tree   -273.2  -57    +8.8  n/a       n/a  41,091        6,589
-T3   ebr_top     dcc08af     global rte   -517.5  -379   -54   1,727     n/a  41,091        6,589
-T3   ebr_top     dcc08af     routed       n/a     n/a    n/a   1,727     0    41,091        6,589
-R7   ebr_bank    81e732d     repair, rte  n/a     n/a    n/a   n/a       0    22,721        n/a
-T4   ebr_top     94bb781     clock tree   -191.9  -119   +6.7  n/a       n/a  43,041        6,786
-T5   ebr_top     67fccb0     clock tree   -273.2  -119   +6.7  n/a       n/a  43,025        6,785
-T6   ebr_top     see record  clock tree   -273.2  -34    +8.8  n/a       n/a  42,685        6,689
-T7   ebr_top     d92ec9b     clock tree   -273.2  -34    +8.8  n/a       n/a  42,685        6,689
-T7   ebr_top     d92ec9b     global rte   -356.8  -246   -13.5 1,670     n/a  43,923        6,993
-===  ==========  ==========  ===========  ======  =====  ====  ========  ===  ============  ========
+===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
+run  level       commit      stage        WNS     TNS    hold   overflow  DRC  cells         area um2
+===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
+R1   ebr_bank    working     clock tree   -19.0   -0.02  +9.3   n/a       n/a  22,366        n/a
+R2   ebr_bank    18f3ba6     clock tree   +23.9   0      +10    n/a       n/a  22,215        3,383
+R2   ebr_bank    18f3ba6     global rte   +6.6    0      +9.5   0         n/a  22,345        3,395
+R2   ebr_bank    18f3ba6     routed       n/a     n/a    n/a    0         0    22,345        3,395
+R3   ebr_repl    18f3ba6     clock tree   +177.7  0      +10    n/a       n/a  6,124         914
+R3   ebr_repl    18f3ba6     global rte   +175.3  0      +10    0         n/a  6,158         917
+R3   ebr_repl    18f3ba6     routed       n/a     n/a    n/a    0         0    6,158         917
+P8   ebr_top     18f3ba6     placement    -29.6   -0.06  n/a    n/a       n/a  37,134        6,144
+T1   ebr_top     6dae791     clock tree   -318.5  -110   +9.2   n/a       n/a  40,669        6,564
+T1   ebr_top     5704e52     global rte   n/a     n/a    n/a    147,708   n/a  40,669        6,564
+T2   ebr_top     5e9944a     global rte   n/a     n/a    n/a    63,916    n/a  see record    n/a
+R4   ebr_bank    909bb2d     clock tree   +25.5   0      +10    n/a       n/a  22,177        3,380
+R4   ebr_bank    909bb2d     global rte   +7.8    0      +10    0         n/a  22,695        3,466
+R4   ebr_bank    909bb2d     routed       n/a     n/a    n/a    0         0    22,695        3,466
+R5   ebr_repl    909bb2d     clock tree   +173.2  0      +10    n/a       n/a  6,117         914
+R5   ebr_repl    909bb2d     global rte   +152.8  0      +8.9   0         n/a  6,151         917
+R5   ebr_repl    909bb2d     routed       n/a     n/a    n/a    0         0    6,151         917
+R6   ebr_bank    see record  repair, rte  n/a     n/a    n/a    n/a       0    22,700        n/a
+P9   ebr_top     909bb2d     placement    -42.6   -3.3   n/a    n/a       n/a  37,198        6,147
+T3   ebr_top     5c259d7     clock tree   -273.2  -57    +8.8   n/a       n/a  41,091        6,589
+T3   ebr_top     dcc08af     global rte   -517.5  -379   -54    1,727     n/a  41,091        6,589
+T3   ebr_top     dcc08af     routed       n/a     n/a    n/a    1,727     0    41,091        6,589
+R7   ebr_bank    81e732d     repair, rte  n/a     n/a    n/a    n/a       0    22,721        n/a
+T4   ebr_top     94bb781     clock tree   -191.9  -119   +6.7   n/a       n/a  43,041        6,786
+T5   ebr_top     67fccb0     clock tree   -273.2  -119   +6.7   n/a       n/a  43,025        6,785
+T6   ebr_top     see record  clock tree   -273.2  -34    +8.8   n/a       n/a  42,685        6,689
+T7   ebr_top     d92ec9b     clock tree   -273.2  -34    +8.8   n/a       n/a  42,685        6,689
+T7   ebr_top     d92ec9b     global rte   -356.8  -246   -13.5  1,670     n/a  43,923        6,993
+T7   ebr_top     075198e     routed       n/a     n/a    n/a    1,670     0    43,923        6,993
+T7   ebr_top     075198e     final        +46.2   0      -123   n/a       n/a  see record    n/a
+R8   ebr_bank    4f0d2ed     repair, rte  n/a     n/a    n/a    n/a       0    see record    n/a
+T8   ebr_top     7d68013     placement    -140.4  -0.9   n/a    n/a       n/a  see record    n/a
+T8   ebr_top     7d68013     clock tree   -298.6  -6.8   +9.4   n/a       n/a  39,956        6,543
+T8   ebr_top     7d68013     global rte   -405.5  -93    +2.2   342       n/a  41,977        6,966
+===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
 R3 are the partitions of every later sign-off run; their databases were
@@ -91,7 +97,13 @@ R7 is the bank's repair stage again with a 25% slew margin. T4 to T7 build
 the top's tree on R7's views with the useful-skew step in three versions
 (``runs/top_signoff_first.rst``); T6 ran the script of T7 on a scratch copy
 at 4 threads, and T7 ran it through ``make`` at 8 threads with the same
-figures.
+figures. T7's detailed route and final stage continued from that global
+route through ``make`` at 075198e; the final stage's report extracts only
+the slow corner, and its cell count includes fillers. R8 is the bank's
+repair stage on R7's routed database with the delay cells freed only for
+hold repair. T8 is the top on the request crossbar's change (RTL of
+7d68013, scripts of 075198e), on R7's views, stopped at global route
+(``runs/top_signoff_second.rst``).
 
 Sign-off runs
 -------------
@@ -117,6 +129,9 @@ S10  ebr_top     stopped, see record           T3, both modes; rtl, lvs (3 short
 S11  ebr_top     structure passes; the rest    T3, the checks that S10 had not reported, DRC
                  unreported at the stop        left out (``--only``); STA reports: setup
                                                -462.6 ps at SS, hold -44.7 ps at FF
+S12  ebr_bank    FAIL (electrical; slack only  R8; setup +6.3 ps, hold +7.6 ps; slew 0.3276 ns
+                 on a stale pending row)       on 1 pin at SS (recorded)
+S13  ebr_top     see record                    T7, both modes, every check (recorded)
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs
@@ -134,6 +149,7 @@ M3   mutants, ebr_bank                   f0e7908                  30 of 30 and 1
 M4   mutants, ebr_repl                   f0e7908                  28 of 30 and 19 of 20 caught
 M5   mutants, ebr_top                    f0e7908                  26 of 30 and 20 of 20 caught
 M6   mutants, ebr_top, gate checks       2412ced                  28 of 30 and 20 of 20 caught
+M7   mutants, ebr_top, CI's checks       7d68013                  pass; by the main bench alone 26 of 30 and 19 of 20
 ===  ==================================  =======================  ==========================================
 
 Records
@@ -154,3 +170,7 @@ Records
 - ``top_signoff_first.rst``: the bank's second repair stage (R7, S9), the
   first sign-off runs of the top (S10, S11), the own checks on its final
   netlists and the useful-skew trees (T4 to T7).
+- ``top_signoff_second.rst``: the bank's repair stage with the delay
+  cells kept for hold (R8, S12), the committed flow's routed top (T7) and
+  its sign-off (S13) and own checks, the failing endpoints of its global
+  route by unit, and the request crossbar's change tried on T8.

@@ -12,31 +12,40 @@ four copies of `ebr_bank` and one `ebr_repl`, 22 SRAMs in all.
 
 ![routed top level](doc/images/ebr_top_route.png)
 
-The picture is the routed top level (run T3 in `runs/runs.rst`): the four
-banks as a 2 x 2 cluster with crossbar strips north and south of it, the
-replication partition upright east of it, the session SRAM in the west
-column. The top crosses the partitions on M7 (upright) and on M6 between
-their straps. It was drawn by `flow/scripts/layout_image.tcl` and reduced
-to 1,200 pixels with ImageMagick's `convert`. The placed top of run P9 and
-the routed partitions are in `doc/images/`.
+The picture is the routed top level of run T7 in `runs/runs.rst`, the
+committed flow's top at 075198e: the four banks as a 2 x 2 cluster with
+crossbar strips north of, between and south of its rows, the replication
+partition upright east of it, the session SRAM in the west column. The
+top's own logic sits in a few clusters, west beside the session SRAM and
+east between the banks and the replication partition. The top crosses the
+partitions on M7 (upright) and on M6 between their straps. It was drawn by
+`flow/scripts/layout_image.tcl` and reduced to 1,200 pixels with
+ImageMagick's `convert`. The placed top of run P9 and the routed
+partitions are in `doc/images/`.
 
 ## Status
 
-The RTL is frozen. The design is not signed off. Both partitions route
-their signals on M2 to M5 and leave M6 to their supply straps, so the top
-routes over them on M6 and M7. `ebr_repl` passes `signoff run` in both
-modes (`func`, `shift`) at the slow, typical and fast corners. `ebr_bank`
-meets its slew limit after a repair stage on its routed database with a 25%
-margin, and misses setup by 15.2 ps on 17 SRAM read paths (S9). The top
-level is routed with no violation and has a GDS (run T3, routed from a
-global route without repairs). Its first whole `signoff run` (S10, S11)
-failed on setup (-462.6 ps at SS), on the RTL comparison, on three shorts in
-LVS and on the bank's LEF, which changed after T3 was built; its DRC did not
-finish. The own checks on its final netlists pass scan shift and idle power
-and fail flat timing and the clock-tree targets
-(`runs/top_signoff_first.rst`). The top's clock tree now adds useful skew,
-which took its TNS after the tree from -57 to -34 ns (T7); T7 is not yet
-routed. Every known miss is listed in `signoff/pending`.
+The RTL is frozen; its one change since, in the request crossbar, names
+its reason from a report (commit 7d68013). The design is not signed off.
+Both partitions route their signals on M2 to M5 and leave M6 to their
+supply straps, so the top routes over them on M6 and M7. `ebr_repl` passes
+`signoff run` in both modes (`func`, `shift`) at the slow, typical and fast
+corners. `ebr_bank` meets setup (+6.3 ps) and hold after its repair stage
+on the routed database, and misses the slew limit on one pin (S12, R8).
+The committed flow's top, T7 at 075198e, is routed with no violation and
+has a GDS; its whole `signoff run` (S13, both modes) fails setup at SS
+(-314.1 ps) and TT, hold at every corner, slew on 139 pins at SS and the
+RTL comparison, and has 4 shorts in LVS and M4 markers in DRC along the
+bank rows' inner edges, where the top's database still holds the placed
+bank's smaller abstract (see `runs/top_signoff_second.rst` for every
+verdict). The
+own checks on its final netlists pass scan shift and idle power and fail
+flat timing and the clock-tree targets. At T7's global route 1,185 of
+1,544 failing endpoints ran from the table engine to the request
+crossbar; with the crossbar's change, the top's trial T8 reaches global
+route with 355 failing endpoints and a seventh of the TNS by the same
+script, and new worst paths inside the table engine and from the core
+reset. T8 is not routed. Every known miss is listed in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -46,23 +55,23 @@ routed. Every known miss is listed in `signoff/pending`.
 | coverage of lines and branches | 90% | top 99.8% and 99.6%, bank 99.3% and 98.5%, replication 100% | d9648e2 |
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 20/20 (26/30 by the main bench alone) | M3, M4, M6 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +174 ps, hold +8.2 ps | S6, 909bb2d |
-| `ebr_bank` sign-off | SIGNOFF PASS | FAIL: setup -15.2 ps on 17 endpoints at SS; hold +7.7 ps; slew met | S9, R7 at 81e732d |
-| `ebr_top` sign-off | SIGNOFF PASS | not met on T3: rtl, lvs (3 shorts), macros fail; setup -462.6 ps at SS and hold -44.7 ps at FF in its STA reports; DRC and several verdicts unfinished | S10, S11 |
-| top global route overflow | none | 1,670 gcell edges (T3: 1,727, all on M7); setup there -356.8 ps, TNS -246 ns (flow estimate) | T7, d92ec9b |
-| top setup after the clock tree | no negative slack | WNS -273 ps, TNS -34 ns at SS with useful skew (flow estimate; T3 without it: -57 ns) | T7, d92ec9b |
-| top hold after the clock tree | no negative slack | +8.8 ps at SS and FF (flow estimate), 2,816 hold buffers | T7, d92ec9b |
-| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met: up to 795.9 ps on `clk` (bank 0's registers), `clk_reg` up to 664.7 ps, on extracted wires at SS | own script on T3 |
-| skew | 100 ps | not met: 374.6 ps on `clk` over 21,074 registers of all levels, 113.3 ps on `clk_reg`, on extracted wires at SS | own script on T3 |
+| `ebr_bank` sign-off | SIGNOFF PASS | FAIL: slew 0.3276 ns on 1 pin at SS (electrical, pending); setup +6.3 ps, hold +7.6 ps | S12, R8 at 4f0d2ed |
+| `ebr_top` sign-off | SIGNOFF PASS | not met on T7: setup -314.1 ps (func, SS), hold down to -35.3 ps (func, FF) and -61.8 ps (shift, SS), slew on 139 pins at SS, rtl; see the record for every check | S13, T7 at 075198e |
+| top global route overflow | none | T7: 1,670 gcell edges, routed with no violation all the same; T8 (crossbar change): 342 | T7 at 075198e, T8 at 7d68013 |
+| top setup after the clock tree | no negative slack | T7: WNS -273 ps, TNS -34 ns; T8: WNS -298.6 ps, TNS -6.8 ns (flow estimates at SS) | T7, T8 |
+| top hold after the clock tree | no negative slack | T7: +8.8 ps, 2,816 hold buffers; T8: +9.4 ps, 2,247 hold buffers (flow estimates) | T7, T8 |
+| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met: up to 778.5 ps on `clk` (bank 0's registers), `clk_reg` up to 670.8 ps, on extracted wires at SS | own script on T7 |
+| skew | 100 ps | not met: 366.5 ps on `clk` over 21,074 registers of all levels, 115.4 ps on `clk_reg`, on extracted wires at SS | own script on T7 |
 | port registers against the mean clock arrival | close to the mean (sign-off clocks check) | 622 to 643 ps against a mean of 649 ps (flow estimate) | T3 |
 | bank outline and utilization | square, 52% | 136.08 x 136.08 um, 51.3% placed, 52.3% final | P3, R6 |
 | replication outline and utilization | 2:1, 54% | die 65.88 x 127.44 um (1.934, not met; core 2:1), 53.2% placed, 53.8% final | P4, R5 |
 | top outline | 2:1 | 669.60 x 337.02 um (1.987) | P9 |
 | channels between partitions | at most 10 um | 9.94 to 9.99 um | P9 |
 | SLVT share | at most 25% of cells | bank 16.1%, replication 8.6% (routed), top 6.1% (placed), block 13.0% | R4, R5, P9 |
-| scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,337 to 1,339 flops shift on T3's final netlist; bank 4 and replication 4 chains on the final netlists of R6 and R5 | own script |
+| scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,337 to 1,339 flops shift on T7's final netlist; bank 4 and replication 4 chains on the final netlists of R6 and R5 | own script |
 | four-state reset | no control output unknown after reset | 4 reset orders, 0 unknown samples | own script, CI |
-| idle standard-cell power | at most 15% of full load | 7.90% on the final netlists of T3, R6 and R5 | own script |
-| flat timing across the hierarchy | no negative slack | not met: setup -605.7 ps (func, SS), hold -87.9 ps (SS), -65.6 ps (TT), -65.4 ps (FF) | own script on T3 |
+| idle standard-cell power | at most 15% of full load | 7.93% on the final netlists of T7, R7 and R5 | own script |
+| flat timing across the hierarchy | no negative slack | not met on T7: setup -449.1 ps (func, SS), -111.6 ps (TT), +23.9 ps (FF), -33.0 ps (shift, SS); hold -29.0 ps (SS), -33.4 ps (TT), -35.3 ps (FF) | own script on T7 |
 | static IR drop | 1% in a partition, 2% at the top | partitions pass their 1%; the top's sources are the chip's via points on its M7 straps (`make power-sources`) | S6, S8 |
 
 Runs are listed in `runs/runs.rst` with their commits; figures marked as
