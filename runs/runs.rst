@@ -131,7 +131,10 @@ S11  ebr_top     structure passes; the rest    T3, the checks that S10 had not r
                                                -462.6 ps at SS, hold -44.7 ps at FF
 S12  ebr_bank    FAIL (electrical; slack only  R8; setup +6.3 ps, hold +7.6 ps; slew 0.3276 ns
                  on a stale pending row)       on 1 pin at SS (recorded)
-S13  ebr_top     see record                    T7, both modes, every check (recorded)
+S13  ebr_top     see record                    T7, both modes, every check; unfinished when
+                                               recorded here, so not in runs/signoff.csv
+S14  ebr_top     stopped, no verdict           T7, S13's unprinted checks with ``--only``;
+                                               stopped for memory
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

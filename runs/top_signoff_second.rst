@@ -107,12 +107,13 @@ drc            open (pending row): on 456 of the die's 2,278 windows,
                markers of 15 rules that stock blocks break too are not
                judged
 routing        not printed when this record was written: the check runs
-               the router's checker tile by tile, and was at its third
-               tile after two hours
-macros, ir,    not printed when this record was written; S14 runs them
-clocks, sdc,   with ``--only`` in a folder of its own
-constrained,
-exceptions,
+               the router's checker tile by tile; its first tile took
+               65 minutes and found 3 markers, and its third part of
+               that tile started at 00:00, two and a half hours in
+macros, ir,    not printed when this record was written. S14 ran them
+clocks, sdc,   with ``--only`` in a folder of its own, and was stopped in
+constrained,   its timing setup when the two runs and the top's hand-off
+exceptions,    views left 3 GB of memory free
 levels
 =============  ==========================================================
 
@@ -161,6 +162,16 @@ clock tree             see the README's table
 
 Against T3 (func SS setup -605.7 ps, hold down to -87.9 ps), T7 is better
 on both, and still fails.
+
+Hand-off views of T7
+--------------------
+
+``make handoff`` ran in T7's build after S13's timing checks. It wrote the
+GDS, netlist, SPEF and SDC of each level (the bank of R7, the replication
+partition of R5, the top of T7), the partitions' abstracts and Liberty
+models, and the top's abstract with a Liberty model and SDC for each
+corner, each corner in a session of its own. The bank in these views is
+R7, not R8. No check was run on the top's own views.
 
 Failing endpoints at T7's global route, by unit
 -----------------------------------------------

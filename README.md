@@ -40,7 +40,8 @@ bank rows' inner edges, where the top's database still holds the placed
 bank's smaller abstract (see `runs/top_signoff_second.rst` for every
 verdict). The
 own checks on its final netlists pass scan shift and idle power and fail
-flat timing and the clock-tree targets. At T7's global route 1,185 of
+flat timing and the clock-tree targets. `make handoff` has written T7's
+hand-off views, with the bank of R7. At T7's global route 1,185 of
 1,544 failing endpoints ran from the table engine to the request
 crossbar; with the crossbar's change, the top's trial T8 reaches global
 route with 355 failing endpoints and a seventh of the TNS by the same
