@@ -110,11 +110,16 @@ routing        not printed when this record was written: the check runs
                the router's checker tile by tile; its first tile took
                65 minutes and found 3 markers, and its third part of
                that tile started at 00:00, two and a half hours in
-macros, ir,    not printed when this record was written. S14 ran them
-clocks, sdc,   with ``--only`` in a folder of its own, and was stopped in
-constrained,   its timing setup when the two runs and the top's hand-off
-exceptions,    views left 3 GB of memory free
-levels
+exceptions,    pass
+constrained,
+sdc
+clocks         fail: clock slew 111.27 ps against 60 ps at TT on
+               ``scan_lockup_0_1/CLK``, 1 of 6,704 clock pins, in both
+               modes; now the pending row ``ebr_top:clocks``
+macros, ir,    not printed when this record was written. S14 ran these
+levels         and the four above with ``--only`` in a folder of its
+               own, and was stopped in its timing setup when the two runs
+               and the top's hand-off views left 3 GB of memory free
 =============  ==========================================================
 
 The worst setup path at SS is the one that the request crossbar's change

@@ -34,8 +34,8 @@ corners. `ebr_bank` meets setup (+6.3 ps) and hold after its repair stage
 on the routed database, and misses the slew limit on one pin (S12, R8).
 The committed flow's top, T7 at 075198e, is routed with no violation and
 has a GDS; its whole `signoff run` (S13, both modes) fails setup at SS
-(-314.1 ps) and TT, hold at every corner, slew on 139 pins at SS and the
-RTL comparison, and has 4 shorts in LVS and M4 markers in DRC along the
+(-314.1 ps) and TT, hold at every corner, slew on 139 pins at SS, clock
+slew on one lockup latch at TT and the RTL comparison, and has 4 shorts in LVS and M4 markers in DRC along the
 bank rows' inner edges, where the top's database still holds the placed
 bank's smaller abstract (see `runs/top_signoff_second.rst` for every
 verdict). The
