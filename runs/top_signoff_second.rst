@@ -1,8 +1,8 @@
-Second sign-off of the top, on the committed flow's route
-==========================================================
+Second sign-off run of the top, on the committed flow's route
+=============================================================
 
 The top of run T7, built by ``make`` from the committed scripts, was
-routed, finished and signed off (S13), and the project's own checks ran on
+routed and finished, then went through a sign-off run (S13, not signed off), and the project's own checks ran on
 its final netlists. The bank's repair stage ran again with the delay cells
 kept for hold repair (R8, S12). The failing endpoints of T7's global route
 were grouped by unit; the largest group called for an RTL change in the
