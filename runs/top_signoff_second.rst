@@ -116,10 +116,16 @@ sdc
 clocks         fail: clock slew 111.27 ps against 60 ps at TT on
                ``scan_lockup_0_1/CLK``, 1 of 6,704 clock pins, in both
                modes; now the pending row ``ebr_top:clocks``
-macros, ir,    not printed when this record was written. S14 ran these
-levels         and the four above with ``--only`` in a folder of its
-               own, and was stopped in its timing setup when the two runs
-               and the top's hand-off views left 3 GB of memory free
+ir             pass: static drop with the 496 points of
+               ``power.sources`` on each rail
+macros         open (pending row): the bank's LEF differs in 11 ways
+               from the master that T7's database holds, in its
+               obstructions (LVTN, LVTP, RVTN, RVTP, SLVTN and 6 more),
+               as on T3 (see below)
+levels         not printed when this record was written. S14 ran the
+               unprinted checks with ``--only`` in a folder of its own,
+               and was stopped in its timing setup when the two runs and
+               the top's hand-off views left 3 GB of memory free
 =============  ==========================================================
 
 The worst setup path at SS is the one that the request crossbar's change
@@ -140,7 +146,7 @@ GDS merge uses, obstructs up to 135.599 um. A LEF read after the database
 does not replace a master that the database already holds, so the top's
 router saw the strip as free: ``net14672``, one of the shorted nets, runs
 on M4 at y = 161.9 um across bank 2, 1.4 um inside its edge. The same
-difference made the macros check fail on T3. Whether every short meets
+difference made the macros check fail on T3 and on T7. Whether every short meets
 the bank's own metal in that strip was not checked. A fix needs the top to
 be built on abstracts that obstruct what the routed bank may use, or its
 bank master replaced from the clock tree on; neither was made here.

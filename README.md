@@ -37,7 +37,7 @@ has a GDS; its whole `signoff run` (S13, both modes) fails setup at SS
 (-314.1 ps) and TT, hold at every corner, slew on 139 pins at SS, clock
 slew on one lockup latch at TT and the RTL comparison, and has 4 shorts in LVS and M4 markers in DRC along the
 bank rows' inner edges, where the top's database still holds the placed
-bank's smaller abstract (see `runs/top_signoff_second.rst` for every
+bank's smaller abstract, which also fails the macros check (see `runs/top_signoff_second.rst` for every
 verdict). The
 own checks on its final netlists pass scan shift and idle power and fail
 flat timing and the clock-tree targets. `make handoff` has written T7's
