@@ -70,9 +70,9 @@ T7   ebr_top     d92ec9b     global rte   -356.8  -246   -13.5  1,670     n/a  4
 T7   ebr_top     075198e     routed       n/a     n/a    n/a    1,670     0    43,923        6,993
 T7   ebr_top     075198e     final        +46.2   0      -123   n/a       n/a  see record    n/a
 R8   ebr_bank    4f0d2ed     repair, rte  n/a     n/a    n/a    n/a       0    see record    n/a
-T8   ebr_top     7d68013     placement    -140.4  -0.9   n/a    n/a       n/a  see record    n/a
-T8   ebr_top     7d68013     clock tree   -298.6  -6.8   +9.4   n/a       n/a  39,956        6,543
-T8   ebr_top     7d68013     global rte   -405.5  -93    +2.2   342       n/a  41,977        6,966
+T8   ebr_top     3e5ccd5     placement    -140.4  -0.9   n/a    n/a       n/a  see record    n/a
+T8   ebr_top     3e5ccd5     clock tree   -298.6  -6.8   +9.4   n/a       n/a  39,956        6,543
+T8   ebr_top     3e5ccd5     global rte   -405.5  -93    +2.2   342       n/a  41,977        6,966
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -102,7 +102,7 @@ route through ``make`` at 075198e; the final stage's report extracts only
 the slow corner, and its cell count includes fillers. R8 is the bank's
 repair stage on R7's routed database with the delay cells freed only for
 hold repair. T8 is the top on the request crossbar's change (RTL of
-7d68013, scripts of 075198e), on R7's views, stopped at global route
+3e5ccd5, scripts of 075198e), on R7's views, stopped at global route
 (``runs/top_signoff_second.rst``).
 
 Sign-off runs
@@ -152,7 +152,7 @@ M3   mutants, ebr_bank                   f0e7908                  30 of 30 and 1
 M4   mutants, ebr_repl                   f0e7908                  28 of 30 and 19 of 20 caught
 M5   mutants, ebr_top                    f0e7908                  26 of 30 and 20 of 20 caught
 M6   mutants, ebr_top, gate checks       2412ced                  28 of 30 and 20 of 20 caught
-M7   mutants, ebr_top, CI's checks       7d68013                  pass; by the main bench alone 26 of 30 and 19 of 20
+M7   mutants, ebr_top, CI's checks       3e5ccd5                  pass; by the main bench alone 26 of 30 and 19 of 20
 ===  ==================================  =======================  ==========================================
 
 Records

@@ -210,7 +210,7 @@ and queue registers (clocked at 560.9 ps). The path crosses two long
 wires (248.6 ps on one OA211 input) and the send enable's fanout of 153
 flops a bank, and ends 317.9 ps late. The crossbar now copies the table
 request in the cycle it first sees it and loads its bank port fields every
-cycle, since the bank takes them only with ``req_valid`` (commit 7d68013).
+cycle, since the bank takes them only with ``req_valid`` (commit 3e5ccd5).
 The bench asserts that the table engine keeps its request until the
 crossbar takes it, and ``tests/bench/table_hold_bad.sh`` shows that check
 fail on an engine that drops its request after one cycle.
@@ -218,7 +218,7 @@ fail on an engine that drops its request after one cycle.
 Top trial on the changed RTL (T8)
 ---------------------------------
 
-T8 ran ``make`` from synthesis to global route on the RTL of 7d68013 with
+T8 ran ``make`` from synthesis to global route on the RTL of 3e5ccd5 with
 the committed scripts of 075198e, on R7's and R5's views, in a build of
 its own. It was not routed further.
 

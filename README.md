@@ -26,7 +26,7 @@ partitions are in `doc/images/`.
 ## Status
 
 The RTL is frozen; its one change since, in the request crossbar, names
-its reason from a report (commit 7d68013). The design is not signed off.
+its reason from a report (commit 3e5ccd5). The design is not signed off.
 Both partitions route their signals on M2 to M5 and leave M6 to their
 supply straps, so the top routes over them on M6 and M7. `ebr_repl` passes
 `signoff run` in both modes (`func`, `shift`) at the slow, typical and fast
@@ -58,7 +58,7 @@ reset. T8 is not routed. Every known miss is listed in `signoff/pending`.
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +174 ps, hold +8.2 ps | S6, 909bb2d |
 | `ebr_bank` sign-off | SIGNOFF PASS | FAIL: slew 0.3276 ns on 1 pin at SS (electrical, pending); setup +6.3 ps, hold +7.6 ps | S12, R8 at 4f0d2ed |
 | `ebr_top` sign-off | SIGNOFF PASS | not met on T7: setup -314.1 ps (func, SS), hold down to -35.3 ps (func, FF) and -61.8 ps (shift, SS), slew on 139 pins at SS, rtl; see the record for every check | S13, T7 at 075198e |
-| top global route overflow | none | T7: 1,670 gcell edges, routed with no violation all the same; T8 (crossbar change): 342 | T7 at 075198e, T8 at 7d68013 |
+| top global route overflow | none | T7: 1,670 gcell edges, routed with no violation all the same; T8 (crossbar change): 342 | T7 at 075198e, T8 at 3e5ccd5 |
 | top setup after the clock tree | no negative slack | T7: WNS -273 ps, TNS -34 ns; T8: WNS -298.6 ps, TNS -6.8 ns (flow estimates at SS) | T7, T8 |
 | top hold after the clock tree | no negative slack | T7: +8.8 ps, 2,816 hold buffers; T8: +9.4 ps, 2,247 hold buffers (flow estimates) | T7, T8 |
 | insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met: up to 778.5 ps on `clk` (bank 0's registers), `clk_reg` up to 670.8 ps, on extracted wires at SS | own script on T7 |
