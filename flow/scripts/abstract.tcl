@@ -56,9 +56,15 @@ write_timing_model -library_name ${level}_${corner} -cell_name $level $view_dir/
 
 # physical view
 # It is the same at every corner and is written with the slow view. The
-# layers of the partition's signal routing are blocked whole. Above them
-# the partition has only its supply straps, which block the layer where
-# they lie, so the top routes over the partition between them.
+# layers of the partition's signal routing, and the layers below them, are
+# blocked over the whole outline: the placed and the routed partition then
+# give the same abstract, and the top's database, which keeps the master
+# that its floorplan read from the placed view, never routes where the
+# routed partition has metal. (Blocked only as far as the shapes reached,
+# the placed view left a 1.7 um strip along the partition's edge that its
+# routed wires use, and the top routed into it: run T7, four LVS shorts.)
+# Above them the partition has only its supply straps, which block the
+# layer where they lie, so the top routes over the partition between them.
 proc lef_obstructions {file} {
     set in [open $file]
     set lines [split [read $in] \n]
@@ -89,12 +95,19 @@ if {$corner eq "slow"} {
     write_abstract_lef $view_dir/$level.exact.lef
     lassign [lef_obstructions $view_dir/$level.bloated.lef] head bloated tail
     lassign [lef_obstructions $view_dir/$level.exact.lef] - exact -
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set outline [format "     RECT  %g %g %g %g ;" 0 0 \
+        [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
     set body {}
     dict for {layer rects} $bloated {
         set tech_layer [$tech findLayer $layer]
         if {$tech_layer ne "NULL" && [$tech_layer getRoutingLevel] > $signal_level} {
             set rects [expr {[dict exists $exact $layer] ? [dict get $exact $layer] : {}}]
             utl::report "$level: [llength $rects] exact obstructions on $layer"
+        } else {
+            set rects [list $outline]
         }
         if {[llength $rects]} {
             lappend body "    LAYER $layer ;" {*}$rects
