@@ -4,7 +4,8 @@ NUM_CORES ?= 6
 OPENROAD ?= openroad
 # The top's clock tree and routing stages run at a fixed thread count of
 # their own, since detailed routing repeats exactly only at the same count.
-TOP_ROUTE_CORES ?= 8
+# Twelve leave three cores for other work (run T7 routed at eight in 8,437 s).
+TOP_ROUTE_CORES ?= 12
 
 top_dir := $(FLOW_BUILD)/ebr_top
 view_dir := $(FLOW_BUILD)/views
