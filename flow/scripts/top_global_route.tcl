@@ -25,13 +25,25 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-# Setup repair is left out at the top: on the first tree the resizer
-# worked for over five minutes on one endpoint without a move, so setup
-# misses are read at sign-off. Hold is repaired with the scan enable free,
-# so that shift paths get hold buffers too. The delay cells are freed only
-# for hold repair: freed before repair_design, they served it as slow
-# repeaters (an HB1 on a bank path that missed setup by 15 ps at sign-off,
-# run S9).
+
+# setup repair
+# Setup is repaired in functional mode on the routed wires, in three passes
+# at most. On run T8's global route this took 435 s at three threads and
+# brought the worst slack from -405 to -135 ps and the total from -93 to
+# -0.3 ns.
+foreach port $flow_free_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -max_passes 3 -repair_tns 100 -max_buffer_percent 10
+foreach port $flow_free_ports {
+    unset_case_analysis [get_ports $port]
+}
+
+# hold repair
+# Hold is repaired with the scan enable free, so that shift paths get hold
+# buffers too. The delay cells are freed only for hold repair: freed before
+# repair_design, they served it as slow repeaters (an HB1 on a bank path
+# that missed setup by 15 ps at sign-off, run S9).
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
