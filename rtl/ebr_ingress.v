@@ -35,7 +35,7 @@ module ebr_ingress (
   reg [WIDTH-1:0] in_header;
 
   reg ready_seen;
-  reg [WIDTH-1:0] skid [0:1];
+  reg [2*WIDTH-1:0] skid;
   reg write_pointer;
   reg read_pointer;
   reg [1:0] count;
@@ -59,11 +59,13 @@ module ebr_ingress (
 
   // skid buffer
   always @(posedge clk) begin
-    if (accepted)
-      skid[write_pointer] <= in_header;
+    if (accepted && !write_pointer)
+      skid[WIDTH-1:0] <= in_header;
+    if (accepted && write_pointer)
+      skid[2*WIDTH-1:WIDTH] <= in_header;
   end
 
-  assign head = skid[read_pointer];
+  assign head = read_pointer ? skid[2*WIDTH-1:WIDTH] : skid[WIDTH-1:0];
 
   // a header starts (context address at the SRAM) the cycle after it arrives,
   // straight from the port flops when the buffer is empty, and leaves the

@@ -22,16 +22,20 @@ module ebr_replica_buffer (
   reg in_valid;
   reg [17:0] in_replica;
 
-  reg [17:0] entry [0:7];
+  reg [8*18-1:0] entry;
   reg [2:0] write_pointer;
   reg [2:0] read_pointer;
   reg [3:0] count;
   reg [12:0] head;
+  reg [17:0] entry_head;
 
   wire head_free;
   wire take_entry;
   wire bypass;
   wire [17:0] next_head;
+
+  integer i;
+  integer j;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -50,11 +54,20 @@ module ebr_replica_buffer (
   assign head_free = !head_valid | pop;
   assign take_entry = head_free & (count != 4'd0);
   assign bypass = head_free & (count == 4'd0) & in_valid;
-  assign next_head = take_entry ? entry[read_pointer] : in_replica;
+
+  always @(*) begin
+    entry_head = 18'd0;
+    for (i = 0; i < 8; i = i + 1)
+      if (read_pointer == i[2:0])
+        entry_head = entry[18*i +: 18];
+  end
+
+  assign next_head = take_entry ? entry_head : in_replica;
 
   always @(posedge clk) begin
-    if (in_valid && !bypass)
-      entry[write_pointer] <= in_replica;
+    for (j = 0; j < 8; j = j + 1)
+      if (in_valid && !bypass && (write_pointer == j[2:0]))
+        entry[18*j +: 18] <= in_replica;
   end
 
   always @(posedge clk) begin
