@@ -57,6 +57,9 @@ module ebr_reorder (
   reg [31:0] tail;
   reg [31:0] pred_valid;
   reg [31:0] pred_sent;
+  // keep the state words binary, since one-hot recoding of each entry leaves
+  // state flops with no partner in the RTL for the netlist comparison
+  (* fsm_encoding = "none" *)
   reg [2:0] state [0:31];
   reg [4:0] pred [0:31];
   reg [10:0] session [0:31];
