@@ -25,7 +25,7 @@ module ebr_table_engine (
   output reg tctx_valid,
   output tctx_write,
   output [10:0] tctx_index,
-  output reg [38:0] tctx_wdata,
+  output [38:0] tctx_wdata,
   input tctx_done,
   input [38:0] tctx_rdata,
 
@@ -48,7 +48,7 @@ module ebr_table_engine (
   output trepl_node,
   output [9:0] trepl_index,
   output [2:0] trepl_tag,
-  output reg [63:0] trepl_wdata,
+  output [63:0] trepl_wdata,
   input trepl_rsp_valid,
   input [2:0] trepl_rsp_tag,
   input [63:0] trepl_rsp_data,
@@ -83,6 +83,7 @@ module ebr_table_engine (
   reg [15:0] request_inject;
   reg [2:0] request_tag;
   reg [63:0] response_word;
+  reg [71:0] write_word;
 
   // request from the register block
   // The bundle is launched on clk_reg and only sampled on edges where clk_reg
@@ -134,7 +135,7 @@ module ebr_table_engine (
   // list words with even parity
   wire head_parity = ^request_data[30:0];
   wire node_parity = ^request_data[62:0];
-  wire [63:0] list_word = is_node ? {node_parity, request_data[62:0]} : {32'd0, head_parity, request_data[30:0]};
+  wire [32:0] list_high = is_node ? {node_parity, request_data[62:31]} : {32'd0, head_parity};
   wire head_error = ^response_word[31:0];
   wire node_error = ^response_word[63:0];
   wire list_error = is_node ? node_error : head_error;
@@ -256,12 +257,17 @@ module ebr_table_engine (
   end
 
   // write words
+  // A list word's low 31 bits equal the context word's (request_data[30:0]
+  // under the same flip mask), so one register holds them for both. Two
+  // registers would be merged by synthesis, and one of them would then have
+  // no partner in the netlist.
   always @(posedge clk) begin
-    if (state == STATE_PREPARE) begin
-      tctx_wdata <= context_code ^ context_flip;
-      trepl_wdata <= list_word ^ list_flip;
-    end
+    if (state == STATE_PREPARE)
+      write_word <= {list_high ^ list_flip[63:31], context_code ^ context_flip};
   end
+
+  assign tctx_wdata = write_word[38:0];
+  assign trepl_wdata = {write_word[71:39], write_word[30:0]};
 
   // read results
   always @(posedge clk) begin
