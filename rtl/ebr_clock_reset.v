@@ -6,6 +6,7 @@ module ebr_clock_reset (
   output clk_reg,
   output reg_clk,
   output core_rst_n,
+  output partition_rst_n,
   output reg_rst_n_sync,
   output reg_phase
 );
@@ -27,6 +28,9 @@ module ebr_clock_reset (
   always @(posedge clk) begin
     core_rst_n_delayed <= core_rst_n;
   end
+
+  // the partitions' reset register, shared with the divider's edge detect
+  assign partition_rst_n = core_rst_n_delayed;
 
   // register clock divider
   // The toggle flop has no reset, so clk_reg keeps running through a core

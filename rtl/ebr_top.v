@@ -39,6 +39,7 @@ module ebr_top (
   // clocks and resets
   wire clk_reg;
   wire core_rst_n;
+  wire partition_rst_n;
   wire reg_rst_n_sync;
   wire reg_phase;
 
@@ -50,6 +51,7 @@ module ebr_top (
     .clk_reg(clk_reg),
     .reg_clk(reg_clk),
     .core_rst_n(core_rst_n),
+    .partition_rst_n(partition_rst_n),
     .reg_rst_n_sync(reg_rst_n_sync),
     .reg_phase(reg_phase)
   );
@@ -119,18 +121,13 @@ module ebr_top (
     .engine_idle(engine_idle)
   );
 
-  // partition reset and status registers
-  reg partition_rst_n;
+  // status registers
   reg [3:0] bank_ready_q;
   reg [3:0] bank_idle_q;
   reg repl_idle_q;
   wire [3:0] bank_ready;
   wire [3:0] bank_idle;
   wire repl_idle;
-
-  always @(posedge clk) begin
-    partition_rst_n <= core_rst_n;
-  end
 
   always @(posedge clk) begin
     if (!core_rst_n) begin

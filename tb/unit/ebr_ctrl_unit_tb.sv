@@ -21,6 +21,7 @@ module ebr_ctrl_unit_tb;
   wire clk_reg;
   wire reg_clk;
   wire core_rst_n;
+  wire partition_rst_n;
   wire reg_rst_n_sync;
   wire reg_phase;
 
@@ -32,6 +33,7 @@ module ebr_ctrl_unit_tb;
     .clk_reg(clk_reg),
     .reg_clk(reg_clk),
     .core_rst_n(core_rst_n),
+    .partition_rst_n(partition_rst_n),
     .reg_rst_n_sync(reg_rst_n_sync),
     .reg_phase(reg_phase)
   );
@@ -971,12 +973,7 @@ module ebr_ctrl_unit_tb;
   endtask
 
   // partition reset behind the gate
-  reg partition_rst_n = 1'b1;
   integer partition_reset_edges = 0;
-
-  always @(posedge clk) begin
-    partition_rst_n <= core_rst_n;
-  end
 
   always @(posedge gated_clk) begin
     if (!partition_rst_n)
