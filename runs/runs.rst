@@ -73,6 +73,10 @@ R8   ebr_bank    4f0d2ed     repair, rte  n/a     n/a    n/a    n/a       0    s
 T8   ebr_top     3e5ccd5     placement    -140.4  -0.9   n/a    n/a       n/a  see record    n/a
 T8   ebr_top     3e5ccd5     clock tree   -298.6  -6.8   +9.4   n/a       n/a  39,956        6,543
 T8   ebr_top     3e5ccd5     global rte   -405.5  -93    +2.2   342       n/a  41,977        6,966
+T8r  ebr_top     see record  global rte   -135.5  -0.4   -23.6  n/a       n/a  see record    n/a
+T9a  ebr_top     see record  global plc   -764.6  -148   n/a    n/a       n/a  see record    n/a
+T9   ebr_top     f890883     global plc   -166.8  -1.3   n/a    n/a       n/a  see record    n/a
+T9   ebr_top     f890883     placement    -140.4  -0.9   n/a    n/a       n/a  see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -103,7 +107,12 @@ the slow corner, and its cell count includes fillers. R8 is the bank's
 repair stage on R7's routed database with the delay cells freed only for
 hold repair. T8 is the top on the request crossbar's change (RTL of
 3e5ccd5, scripts of 075198e), on R7's views, stopped at global route
-(``runs/top_signoff_second.rst``).
+(``runs/top_signoff_second.rst``). T8r is a setup repair on a copy of
+T8's global-route database, and T9a the top with the channels between the
+banks blocked, stopped when legalization failed. T9 is the top on
+abstracts that block the partitions' signal layers over their whole
+outline, on R8's and R5's views, with setup repair at global route
+(``runs/top_route_third.rst``).
 
 Sign-off runs
 -------------
