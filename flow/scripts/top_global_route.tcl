@@ -6,11 +6,16 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # global routing
-# Every layer keeps a quarter of its tracks for the detailed router. The
-# top's own area is narrow beside the partitions, and a route that still
-# overflows is kept, so that the detailed router and sign-off show where.
+# The layers with pins keep a quarter of their tracks for the detailed
+# router, M6 and M7 a tenth. The partitions block M1 to M5 over their whole
+# outline, so every net across a bank runs on M6 or M7 there; with a quarter
+# kept on them too, run T9's first pass overflowed 5,175 M7 edges over the
+# west banks, mostly by one track. The top's own area is narrow beside the
+# partitions, and a route that still overflows is kept, so that the
+# detailed router and sign-off show where.
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
-set_global_routing_layer_adjustment M2-$signal_top_layer 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-$signal_top_layer 0.10
 pin_access
 global_route -congestion_iterations 15 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose -allow_congestion
 
