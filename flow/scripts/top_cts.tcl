@@ -39,11 +39,15 @@ foreach gate $gates {
 }
 
 # clock tree
-# BUFx12 and wires on M5 keep the insertion delay low
+# BUFx12 and wires on M5 keep the insertion delay low. Clusters of 30 flops
+# within 60 um on BUFx12 leaves and a buffer every 100 um on the trunks
+# take the gated core tree from five H-tree levels to four and about halve
+# its depth.
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer BUFx12f_ASAP7_75t_L -distance_between_buffers 100 \
     -repair_clock_nets -no_insertion_delay
 
 # gates on the root
@@ -68,6 +72,22 @@ foreach gate $gates {
         odb::dbNet_destroy $unloaded
     }
 }
+
+# clock port buffer
+# The port's driver would load all seven gates and the free tree, whose
+# slow edge made each gate 65 ps slow on run T7, so a buffer beside the
+# port drives them instead.
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_port_buffer]
+$port_buffer setLocation [expr {$root_x - 2 * $dbu}] $root_y
+$port_buffer setPlacementStatus PLACED
+set trunk [odb::dbNet_create $block clock_port_trunk]
+$trunk setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $trunk
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $trunk
 
 attach_sram_clocks $sram_clock_pins
 global_connect
