@@ -17,7 +17,10 @@ set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-$signal_top_layer 0.10
 pin_access
-global_route -congestion_iterations 15 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose -allow_congestion
+# Each round of extra passes stops at five: on run T9 the first route ran
+# 57 passes in four rounds over 75 minutes and still overflowed 5,227
+# edges, while run T7 routed with no violation from 1,670.
+global_route -congestion_iterations 5 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose -allow_congestion
 
 # repair on routed wires
 # The routes around and over the partitions are far longer than placement
