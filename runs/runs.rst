@@ -77,6 +77,13 @@ T8r  ebr_top     see record  global rte   -135.5  -0.4   -23.6  n/a       n/a  s
 T9a  ebr_top     see record  global plc   -764.6  -148   n/a    n/a       n/a  see record    n/a
 T9   ebr_top     f890883     global plc   -166.8  -1.3   n/a    n/a       n/a  see record    n/a
 T9   ebr_top     f890883     placement    -140.4  -0.9   n/a    n/a       n/a  see record    n/a
+T9   ebr_top     f890883     clock tree   -298.6  -6.8   +9.4   n/a       n/a  39,956        6,543
+T10  ebr_top     19f4145     global plc   -209.3  -0.9   n/a    n/a       n/a  see record    n/a
+T10  ebr_top     19f4145     placement    -106.0  -0.7   n/a    n/a       n/a  see record    n/a
+T10  ebr_top     19f4145     clock tree   -154.1  -7.7   +8.8   n/a       n/a  40,138        6,521
+T9   ebr_top     f890883     global rte   -370.9  -4.5   n/a    5,227     n/a  see record    n/a
+T11  ebr_top     40f00b7     clock tree   -147.0  -4.7   +8.9   n/a       n/a  39,517        6,466
+T11  ebr_top     8b6cc5c     global rte   -236.4  -0.3   -4.0   8,299     n/a  40,001        6,545
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -111,8 +118,13 @@ hold repair. T8 is the top on the request crossbar's change (RTL of
 T8's global-route database, and T9a the top with the channels between the
 banks blocked, stopped when legalization failed. T9 is the top on
 abstracts that block the partitions' signal layers over their whole
-outline, on R8's and R5's views, with setup repair at global route
-(``runs/top_route_third.rst``).
+outline, on R8's and R5's views, with setup repair at global route.
+T10 is the top on the RTL of 19f4145, whose coding keeps the RTL's
+registers through synthesis, on T9's scripts; its global route was
+stopped for T11. T11 is T10's placement with the clock tree of 40f00b7
+and the global route of 8b6cc5c (``runs/top_route_third.rst``). T9's
+global route figures are those after its setup repair; it was stopped in
+hold repair. The overflow of T9 and T11 is that of the first pass.
 
 Sign-off runs
 -------------

@@ -25,28 +25,35 @@ partitions are in `doc/images/`.
 
 ## Status
 
-The RTL is frozen; its one change since, in the request crossbar, names
-its reason from a report (commit 3e5ccd5). The design is not signed off.
-Both partitions route their signals on M2 to M5 and leave M6 to their
-supply straps, so the top routes over them on M6 and M7. `ebr_repl` passes
-`signoff run` in both modes (`func`, `shift`) at the slow, typical and fast
-corners. `ebr_bank` meets setup (+6.3 ps) and hold after its repair stage
-on the routed database, and misses the slew limit on one pin (S12, R8).
-The committed flow's top, T7 at 075198e, is routed with no violation and
-has a GDS; its whole `signoff run` (S13, both modes) fails setup at SS
-(-314.1 ps) and TT, hold at every corner, slew on 139 pins at SS, clock
-slew on one lockup latch at TT and the RTL comparison, and has 4 shorts in LVS and M4 markers in DRC along the
-bank rows' inner edges, where the top's database still holds the placed
-bank's smaller abstract, which also fails the macros check (see `runs/top_signoff_second.rst` for every
-verdict). The
-own checks on its final netlists pass scan shift and idle power and fail
-flat timing and the clock-tree targets. `make handoff` has written T7's
-hand-off views, with the bank of R7. At T7's global route 1,185 of
-1,544 failing endpoints ran from the table engine to the request
-crossbar; with the crossbar's change, the top's trial T8 reaches global
-route with 355 failing endpoints and a seventh of the TNS by the same
-script, and new worst paths inside the table engine and from the core
-reset. T8 is not routed. Every known miss is listed in `signoff/pending`.
+The RTL is frozen. Its changes since then each name their reason from a
+report: the request crossbar (commit 3e5ccd5), and the coding of two
+buffers, the reorder states, the table engine's write word and the
+partition reset, so that synthesis keeps the RTL's registers for the
+sign-off RTL comparison (056c08c to 19f4145). The design is not signed
+off. Both partitions route their signals on M2 to M5 and leave M6 to
+their supply straps, so the top routes over them on M6 and M7; their
+abstracts now block M1 to M5 over the whole outline (80ac11d), so that
+the top can no longer route into a partition's edge strip, the cause
+found for T7's LVS shorts, DRC markers and macros failure. No run has
+confirmed the fix yet.
+`ebr_repl` passes `signoff run` in both modes (`func`, `shift`) at the
+slow, typical and fast corners. `ebr_bank` meets setup (+6.3 ps) and hold
+after its repair stage on the routed database, and misses the slew limit
+on one pin (S12, R8).
+
+The last top that went through a whole `signoff run` is T7 at 075198e
+(S13, both modes, not signed off): setup -314.1 ps at SS, hold down to
+-35.3 ps, slew on 139 pins, clock slew on one lockup latch, the RTL
+comparison, 4 LVS shorts, M4 markers in DRC and the macros check fail, and
+its routing check was stopped before its verdict (see
+`runs/top_signoff_second.rst`). The committed flow's newest top is T11
+(RTL of 19f4145, scripts of 8b6cc5c): on T10's placement its shallower
+clock tree brings the top registers' latest clock arrival from 752 to
+662 ps and the partitions' clock pins 80 to 100 ps earlier, with setup at
+-147.0 ps (flow estimate after the tree). The global routes of T9 and T11
+are in `runs/top_route_third.rst`. No top on the new abstracts has been
+routed in detail or judged yet. Every known miss is
+listed in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
