@@ -156,6 +156,8 @@ S13  ebr_top     see record                    T7, both modes, every check; unfi
                                                recorded here, so not in runs/signoff.csv
 S14  ebr_top     stopped, no verdict           T7, S13's unprinted checks with ``--only``;
                                                stopped for memory
+S15  ebr_top     PARTIAL, 5 passed (early)     T11's global route, ``--early``: lock, placement
+                                               (taps), exceptions, constrained and sdc pass
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs
@@ -198,3 +200,7 @@ Records
   cells kept for hold (R8, S12), the committed flow's routed top (T7) and
   its sign-off (S13) and own checks, the failing endpoints of its global
   route by unit, and the request crossbar's change tried on T8.
+- ``top_route_third.rst``: abstracts that block the whole outline, setup
+  repair at global route (T8r), blocked channels (T9a), the RTL coding
+  for the rtl check, the shallower clock tree and the new global route
+  settings (T9 to T11, S15).

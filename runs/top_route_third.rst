@@ -210,6 +210,9 @@ worse, ``scan_in[6]`` to ``u_bank1/scan_in[2]`` at -236.4 ps, is a net
 from a BUFx12 near the south scan ports to bank 1's pin on the north
 edge, with a slew of 1.5 ns at the pin (its Liberty view sets no slew
 limit there). The scan stitching enters that chain's partition straight
-from the port. T11's detailed route started from this stage at 12
-threads; its figures are not in this record.
+from the port. An early sign-off run on T11's global-route database
+(S15, ``signoff run --early``) passed lock, placement (taps only),
+exceptions, constrained and sdc, so the port buffer and the new tree
+leave every constraint matched. T11's detailed route started from this
+stage at 12 threads; its figures are not in this record.
 
