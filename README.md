@@ -65,9 +65,9 @@ listed in `signoff/pending`.
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +174 ps, hold +8.2 ps | S6, 909bb2d |
 | `ebr_bank` sign-off | SIGNOFF PASS | FAIL: slew 0.3276 ns on 1 pin at SS (electrical, pending); setup +6.3 ps, hold +7.6 ps | S12, R8 at 4f0d2ed |
 | `ebr_top` sign-off | SIGNOFF PASS | not met on T7: setup -314.1 ps (func, SS), hold down to -35.3 ps (func, FF) and -61.8 ps (shift, SS), slew on 139 pins at SS, rtl; see the record for every check | S13, T7 at 075198e |
-| top global route overflow | none | T7: 1,670 gcell edges, routed with no violation all the same; T8 (crossbar change): 342 | T7 at 075198e, T8 at 3e5ccd5 |
-| top setup after the clock tree | no negative slack | T7: WNS -273 ps, TNS -34 ns; T8: WNS -298.6 ps, TNS -6.8 ns (flow estimates at SS) | T7, T8 |
-| top hold after the clock tree | no negative slack | T7: +8.8 ps, 2,816 hold buffers; T8: +9.4 ps, 2,247 hold buffers (flow estimates) | T7, T8 |
+| top global route overflow | none | T7: 1,670 gcell edges, routed with no violation all the same; T11 (new abstracts): 8,299 after its first pass, 8,281 of them on M7 beside the top's straps | T7 at 075198e, T11 at 8b6cc5c |
+| top setup after the clock tree | no negative slack | T7: WNS -273 ps, TNS -34 ns; T11: WNS -147.0 ps, TNS -4.7 ns, and after its global route -236.4 ps on 2 endpoints (bank 1's scan inputs), TNS -0.26 ns (flow estimates at SS) | T7, T11 |
+| top hold after the clock tree | no negative slack | T7: +8.8 ps, 2,816 hold buffers; T11: +8.9 ps, 1,350 hold buffers, -4.0 ps after its global route (flow estimates) | T7, T11 |
 | insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met: up to 778.5 ps on `clk` (bank 0's registers), `clk_reg` up to 670.8 ps, on extracted wires at SS | own script on T7 |
 | skew | 100 ps | not met: 366.5 ps on `clk` over 21,074 registers of all levels, 115.4 ps on `clk_reg`, on extracted wires at SS | own script on T7 |
 | port registers against the mean clock arrival | close to the mean (sign-off clocks check) | 622 to 643 ps against a mean of 649 ps (flow estimate) | T3 |
