@@ -214,5 +214,8 @@ from the port. An early sign-off run on T11's global-route database
 (S15, ``signoff run --early``) passed lock, placement (taps only),
 exceptions, constrained and sdc, so the port buffer and the new tree
 leave every constraint matched. T11's detailed route started from this
-stage at 12 threads; its figures are not in this record.
+stage at 12 threads at 04:55 and was still running when this record was
+written, 90 minutes later: its passes left 16,640 and 2,237 violations
+(T7: 17,513 and 2,254), and its third pass was under way at 26.5 GB. It
+had no final stage, GDS or sign-off run.
 
