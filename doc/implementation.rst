@@ -80,6 +80,20 @@ setup and hold with every placed cell locked, and routes every signal net
 again on its guides. Routing only the changed nets on the old wires did
 not converge.
 
+Since every net is routed again after those repairs, a net can come out of
+the repair stage over the slew limit on routes that the repairs did not
+see. A last stage (``5_4_eco``, ``flow/scripts/eco_slew.tcl``) extracts
+the routed bank in the same way and gives each load pin over the limit a
+chain of buffers of its own, one for every 60 um of distance from its
+driver beyond the first and at least one, spaced on the line between them
+and moved off the SRAMs. ``repair_design`` on the extracted wires counts
+such pins but changes nothing, because it estimates the new wires with
+wire-load models. The stage then routes every signal net again, since a
+detailed route on the old wires with only the changed nets cleared rose to
+445,054 violations halfway through its first pass. It runs at a pinned
+three threads. The script serves any level: ``ECO_FROM`` and
+``ECO_STAGE`` name the stages that it reads and writes.
+
 Hand-off views
 --------------
 

@@ -176,7 +176,7 @@ $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.v: $(FLOW_BUILD)/$(1)/
 	@test -f $$@ || { echo "$$@ was not written with $$<"; exit 1; }
 endef
 
-$(eval $(call flow_route,ebr_bank,$(FLOW_BUILD)/ebr_bank/3_place.odb,$(ebr_bank_inputs),5_3_eco))
+$(eval $(call flow_route,ebr_bank,$(FLOW_BUILD)/ebr_bank/3_place.odb,$(ebr_bank_inputs),5_4_eco))
 $(eval $(call flow_route,ebr_repl,$(FLOW_BUILD)/ebr_repl/3_place.odb,$(ebr_repl_inputs),5_2_route))
 
 # repair on the routed bank
@@ -188,6 +188,19 @@ $(FLOW_BUILD)/ebr_bank/5_3_eco.sum: $(FLOW_BUILD)/ebr_bank/5_2_route.odb flow-fo
 
 $(FLOW_BUILD)/ebr_bank/5_3_eco.odb: $(FLOW_BUILD)/ebr_bank/5_3_eco.sum
 	$(call flow_openroad,ebr_bank,5_3_eco,flow/scripts/eco.tcl,$(route_corners))
+
+# The nets that the repair stage changed are routed again after it, so a
+# last slew repair runs on the extracted routes. Its detailed route repeats
+# exactly only at one thread count, which is pinned here (run R9 ran beside
+# the top's detailed route at 12).
+BANK_ECO_CORES ?= 3
+$(FLOW_BUILD)/ebr_bank/5_4_eco.sum: $(FLOW_BUILD)/ebr_bank/5_3_eco.odb flow-force
+	$(call flow_stamp,$< $(ebr_bank_inputs) flow/scripts/eco_slew.tcl)
+
+$(FLOW_BUILD)/ebr_bank/5_4_eco.odb: export ECO_FROM = 5_3_eco
+$(FLOW_BUILD)/ebr_bank/5_4_eco.odb: export ECO_STAGE = 5_4_eco
+$(FLOW_BUILD)/ebr_bank/5_4_eco.odb: $(FLOW_BUILD)/ebr_bank/5_4_eco.sum
+	$(call flow_openroad,ebr_bank,5_4_eco,flow/scripts/eco_slew.tcl,$(route_corners),$(BANK_ECO_CORES))
 
 # floorplan and scan targets
 check_floorplan = LEVEL=$(1) ODB=$(2) SETTINGS=flow/$(1)/settings.tcl \
