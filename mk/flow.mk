@@ -191,9 +191,9 @@ $(FLOW_BUILD)/ebr_bank/5_3_eco.odb: $(FLOW_BUILD)/ebr_bank/5_3_eco.sum
 
 # The nets that the repair stage changed are routed again after it, so a
 # last slew repair runs on the extracted routes. Its detailed route repeats
-# exactly only at one thread count, which is pinned here (run R9 ran beside
-# the top's detailed route at 12).
-BANK_ECO_CORES ?= 3
+# exactly only at one thread count, which is pinned here (run R9 took
+# 7,028 s at three).
+BANK_ECO_CORES ?= 6
 $(FLOW_BUILD)/ebr_bank/5_4_eco.sum: $(FLOW_BUILD)/ebr_bank/5_3_eco.odb flow-force
 	$(call flow_stamp,$< $(ebr_bank_inputs) flow/scripts/eco_slew.tcl)
 

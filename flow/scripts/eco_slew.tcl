@@ -170,6 +170,10 @@ check_antennas -report_file $build_dir/${stage}_antennas.rpt
 if {![design_is_routed]} {
     utl::error FLW 133 "nets are left unrouted after the slew repair"
 }
+# The database is written before the extraction below, which drops the
+# router's patches (run R9's first database lost its minimum-area patches
+# and failed the routing check on 8,288 M2 areas).
+save_stage $stage
 
 utl::report "after the slew repair"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -180,4 +184,3 @@ foreach corner $corners {
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
-save_stage $stage
