@@ -84,6 +84,10 @@ T10  ebr_top     19f4145     clock tree   -154.1  -7.7   +8.8   n/a       n/a  4
 T9   ebr_top     f890883     global rte   -370.9  -4.5   n/a    5,227     n/a  see record    n/a
 T11  ebr_top     40f00b7     clock tree   -147.0  -4.7   +8.9   n/a       n/a  39,517        6,466
 T11  ebr_top     8b6cc5c     global rte   -236.4  -0.3   -4.0   8,299     n/a  40,001        6,545
+T11  ebr_top     8b6cc5c     routed       n/a     n/a    n/a    8,299     0    40,001        6,545
+T11  ebr_top     8b6cc5c     final        -115.0  -0.8   -23.3  n/a       n/a  see record    n/a
+R9   ebr_bank    0a0a73a     slew eco     +8.0    0      +8.2   n/a       0    see record    n/a
+R10  ebr_bank    3ad267b     slew eco     see     record n/a    n/a       n/a  see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -125,6 +129,14 @@ stopped for T11. T11 is T10's placement with the clock tree of 40f00b7
 and the global route of 8b6cc5c (``runs/top_route_third.rst``). T9's
 global route figures are those after its setup repair; it was stopped in
 hold repair. The overflow of T9 and T11 is that of the first pass.
+T11's detailed route and final stage ran from that global route in its
+build, the commands of 8b6cc5c's stages at 12 threads, on the bank of R8
+and the replication partition of R5; its final row gives slack read back
+from the final stage's SPEF (the stage's own report leaves its extraction
+out) and equals sign-off's S19 at SS. R9 is the bank's slew stage on R8's
+repair stage, whose database lost the router's patches, and R10 the same
+stage with the database written before its closing extraction
+(``runs/top_signoff_third.rst``).
 
 Sign-off runs
 -------------
@@ -158,6 +170,14 @@ S14  ebr_top     stopped, no verdict           T7, S13's unprinted checks with `
                                                stopped for memory
 S15  ebr_top     PARTIAL, 5 passed (early)     T11's global route, ``--early``: lock, placement
                                                (taps), exceptions, constrained and sdc pass
+S16  ebr_repl    PASS, 28 checks               R5 again with ``signoff`` 1.6d; setup +174 ps,
+                                               hold +8.2 ps
+S17  ebr_bank    OPEN (electrical pending)     R8 with ``signoff`` 1.6d, the bank of T11's
+                                               sign-off; slew as in S12, the rest passes
+S18  ebr_bank    stopped after 25 checks       R9: electrical and slack pass; routing and lvs
+                                               fail on the lost patches (see record)
+S19  ebr_top     see record                    T11 with R8 and R5, both modes, every check
+S20  ebr_bank    see record                    R10
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

@@ -12,8 +12,8 @@ four copies of `ebr_bank` and one `ebr_repl`, 22 SRAMs in all.
 
 ![routed top level](doc/images/ebr_top_route.png)
 
-The picture is the routed top level of run T7 in `runs/runs.rst`, the
-committed flow's top at 075198e: the four banks as a 2 x 2 cluster with
+The picture is the routed top level of run T11 in `runs/runs.rst` (RTL of
+19f4145, scripts of 8b6cc5c): the four banks as a 2 x 2 cluster with
 crossbar strips north of, between and south of its rows, the replication
 partition upright east of it, the session SRAM in the west column. The
 top's own logic sits in a few clusters, west beside the session SRAM and
@@ -29,31 +29,26 @@ The RTL is frozen. Its changes since then each name their reason from a
 report: the request crossbar (commit 3e5ccd5), and the coding of two
 buffers, the reorder states, the table engine's write word and the
 partition reset, so that synthesis keeps the RTL's registers for the
-sign-off RTL comparison (056c08c to 19f4145). The design is not signed
-off. Both partitions route their signals on M2 to M5 and leave M6 to
-their supply straps, so the top routes over them on M6 and M7; their
-abstracts now block M1 to M5 over the whole outline (80ac11d), so that
-the top can no longer route into a partition's edge strip, the cause
-found for T7's LVS shorts, DRC markers and macros failure. No run has
-confirmed the fix yet.
+sign-off RTL comparison (056c08c to 19f4145; the rtl check passes on T11,
+S19). The design is not signed off. Both partitions route their signals
+on M2 to M5 and leave M6 to their supply straps, so the top routes over
+them on M6 and M7; their abstracts block M1 to M5 over the whole outline
+(80ac11d), and T11's GDS, the first top on them, has no LVS short (S19).
 `ebr_repl` passes `signoff run` in both modes (`func`, `shift`) at the
-slow, typical and fast corners. `ebr_bank` meets setup (+6.3 ps) and hold
-after its repair stage on the routed database, and misses the slew limit
-on one pin (S12, R8).
+slow, typical and fast corners (S16, `signoff` 1.6d). `ebr_bank` has a
+last slew repair stage on its routed database (`5_4_eco`); its first run
+(R9) cleared the one slew miss in sign-off but lost the router's patches,
+and R10 runs it again (see `runs/top_signoff_third.rst`).
 
-The last top that went through a whole `signoff run` is T7 at 075198e
-(S13, both modes, not signed off): setup -314.1 ps at SS, hold down to
--35.3 ps, slew on 139 pins, clock slew on one lockup latch, the RTL
-comparison, 4 LVS shorts, M4 markers in DRC and the macros check fail, and
-its routing check was stopped before its verdict (see
-`runs/top_signoff_second.rst`). The committed flow's newest top is T11
-(RTL of 19f4145, scripts of 8b6cc5c): on T10's placement its shallower
-clock tree brings the top registers' latest clock arrival from 752 to
-662 ps and the partitions' clock pins 80 to 100 ps earlier, with setup at
--147.0 ps (flow estimate after the tree). The global routes of T9 and T11
-are in `runs/top_route_third.rst`. No top on the new abstracts has been
-routed in detail or judged yet. Every known miss is
-listed in `signoff/pending`.
+The newest top, T11 (RTL of 19f4145, scripts of 8b6cc5c, on the views of
+R8 and R5), is routed with no violation and judged by `signoff run` in
+both modes (S19, not signed off): setup -115.0 ps at SS on 53 endpoints
+(-0.78 ns in all; T7: -314.1 ps on 1,931), -38.1 ps at TT on one, met at
+FF; hold -23.3 ps on one path (T7: down to -61.8 ps); 185 pins over the
+slew limit at SS (T7: 139). The worst setup path is bank 1's scan input,
+fed straight from a south scan port over a 67 fF net. Checks that S19 had
+not printed when the session's runs were stopped are listed in the record.
+Every known miss is listed in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
