@@ -91,7 +91,8 @@ such pins but changes nothing, because it estimates the new wires with
 wire-load models. The stage then routes every signal net again, since a
 detailed route on the old wires with only the changed nets cleared rose to
 445,054 violations halfway through its first pass. It runs at a pinned
-three threads. The script serves any level: ``ECO_FROM`` and
+six threads, and writes its database before its closing extraction,
+which drops the detailed router's patches. The script serves any level: ``ECO_FROM`` and
 ``ECO_STAGE`` name the stages that it reads and writes.
 
 Hand-off views

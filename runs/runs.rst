@@ -87,7 +87,7 @@ T11  ebr_top     8b6cc5c     global rte   -236.4  -0.3   -4.0   8,299     n/a  4
 T11  ebr_top     8b6cc5c     routed       n/a     n/a    n/a    8,299     0    40,001        6,545
 T11  ebr_top     8b6cc5c     final        -115.0  -0.8   -23.3  n/a       n/a  see record    n/a
 R9   ebr_bank    0a0a73a     slew eco     +8.0    0      +8.2   n/a       0    see record    n/a
-R10  ebr_bank    3ad267b     slew eco     see     record n/a    n/a       n/a  see record    n/a
+R10  ebr_bank    3ad267b     slew eco     +8.0    0      +8.2   n/a       0    see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -177,7 +177,7 @@ S17  ebr_bank    OPEN (electrical pending)     R8 with ``signoff`` 1.6d, the ban
 S18  ebr_bank    stopped after 25 checks       R9: electrical and slack pass; routing and lvs
                                                fail on the lost patches (see record)
 S19  ebr_top     see record                    T11 with R8 and R5, both modes, every check
-S20  ebr_bank    see record                    R10
+S20  ebr_bank    PASS, 28 checks               R10; setup +8.0 ps, hold +8.2 ps, electrical met
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

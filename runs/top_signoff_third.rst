@@ -92,4 +92,84 @@ about 4,600 other markers, and lvs on one M2 wire missing from the GDS:
 the stage had written its database after the closing extraction, which
 drops the detailed router's patches (sign-off's note says so). The stage
 now writes the database straight after routing (3ad267b), and R10 is
-that stage again at a pinned six threads.
+that stage again at a pinned six threads: 4,391 s beside S19, the same
+violations after each pass as R9 (10,501, 2,741, ... 0 after the 33rd),
+setup +8.0 ps and hold +8.2 ps in its closing extraction, and an abstract
+equal to R8's. Its sign-off run S20 (``signoff run
+signoff/ebr_bank.toml -j 4`` in its own build, with the pending row of
+the bank's slew removed) ends in SIGNOFF PASS with 28 checks: setup
++8.0 ps, hold +8.2 ps, 219,740 um of wire, 22.24 mW. The top of this
+record (T11) still holds R8's bank; a top built on R10's views is the
+next one.
+
+Sign-off of T11 (S19)
+---------------------
+
+S19 ran ``signoff run signoff/ebr_top.toml -j 9`` on T11's final
+database and GDS from 09:14, in T11's build at 0a0a73a (the top's
+configuration and scripts as at 8b6cc5c), beside the bank's runs S17 and
+R10. The replication partition's run there is S16 and the bank's S17 (R8,
+the bank in T11's GDS).
+
+=============  ==========================================================
+check          result on T11
+=============  ==========================================================
+lock, size,    pass
+design,
+structure,
+bench,
+coverage,
+equiv,
+gatesim,
+crossings,
+placement,
+mutants,
+parasitics,
+corners
+rtl            pass on every item; the run fails it only for the pending
+               row ``ebr_top:rtl``, which nothing fails under any more
+               (T7: 242 registers and 47 macro inputs differed). The
+               row is removed
+lvs            pass on every item (T7: 4 shorts); failed only for its
+               pending row, which is removed
+electrical     open: slew over 0.32 ns on 185 pins at SS (worst
+               ``u_gate_bank0.u_gate.u_icg/SE``, 0.5361 ns), 73 at TT and
+               37 at FF, in both modes
+slack          open: setup in func -115.0 ps at SS (53 of 14,400
+               endpoints, -0.78 ns in all), -38.1 ps at TT (one), met at
+               FF; in shift met; hold -23.3 ps at SS, -21.4 ps at TT,
+               -24.7 ps at FF (five endpoints), in both modes
+=============  ==========================================================
+
+The one hold path that misses at every corner,
+``u_req_xbar.entry[0][34]`` to ``u_req_xbar.req_data[263]``, has a
+capture flop that the tree's useful-skew step delays by two HB2 cells
+(``u_req_xbar_req_data_263_DFF_P__clock_delay_0`` and ``_1``), behind a
+leaf that the clock reaches 106 ps after the launch flop's leaf (SS,
+early), and a data path of an AOI and two buffers.
+
+Own checks on T11
+-----------------
+
+Run in T11's build on S19's, S17's and S16's layouts (``make
+check-flat-timing``, ``scripts/scan_shift.sh``):
+
+- Flat timing (each level's final netlist and parasitics in one sta
+  session): setup in func -501.1 ps at SS (TNS -5.68 ns), -350.8 ps at
+  TT, -225.3 ps at FF; in shift +171.2, +373.9 and +481.3 ps; hold
+  -23.3, -22.8 and -28.2 ps in both modes. The worst paths: ``scan_in[6]``
+  into bank 1, where the 67 fF net with a 1.23 ns slew takes 887 ps to the
+  output of the bank's first hold buffer (HB4), and ``scan_in[7]`` into
+  bank 1 (-239.9 ps); then ``u_counters.flood_q`` (-98.4 ps) and bank 2's
+  ``rsp_valid`` into the response crossbar (-84.1 ps), which the top's
+  own sign-off does not see.
+- Clock tree (func, SS, ``make check-clock-tree``): clk reaches the top's
+  registers at 329.5 to 616.5 ps, the SRAMs at 311.6 to 573.9 ps, the
+  banks' registers at 515.2 to 583.1 ps and the replication partition's
+  at 485.8 to 510.0 ps: insertion 616.5 ps against 600 ps (at
+  ``u_req_xbar.req_data[263]``, the hold path's capture flop above) and
+  skew 287.0 ps against 100 ps over 21,191 registers (T7: 778.5 and
+  366.5 ps). clk_reg: 416.1 to 494.2 ps, skew 78.1 ps, both met (T7:
+  115.4 ps of skew).
+- Scan shift through the final netlists of T11, R8 and R5: 16 chains of
+  1,344 to 1,346 flops shift their pattern (PASS; build 1,478 s).

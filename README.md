@@ -35,10 +35,11 @@ on M2 to M5 and leave M6 to their supply straps, so the top routes over
 them on M6 and M7; their abstracts block M1 to M5 over the whole outline
 (80ac11d), and T11's GDS, the first top on them, has no LVS short (S19).
 `ebr_repl` passes `signoff run` in both modes (`func`, `shift`) at the
-slow, typical and fast corners (S16, `signoff` 1.6d). `ebr_bank` has a
-last slew repair stage on its routed database (`5_4_eco`); its first run
-(R9) cleared the one slew miss in sign-off but lost the router's patches,
-and R10 runs it again (see `runs/top_signoff_third.rst`).
+slow, typical and fast corners (S16, `signoff` 1.6d). `ebr_bank` passes too
+(S20 on R10): its last slew miss is repaired by a stage of its own on the
+routed database (`5_4_eco`, see `runs/top_signoff_third.rst`). T11 and
+its sign-off still hold the bank of R8, whose run (S17) leaves the slew
+miss open.
 
 The newest top, T11 (RTL of 19f4145, scripts of 8b6cc5c, on the views of
 R8 and R5), is routed with no violation and judged by `signoff run` in
@@ -57,24 +58,24 @@ Every known miss is listed in `signoff/pending`.
 | unicast latency without bank conflicts | at most 16 cycles | 15 (14 on an idle block) | S6, S8 |
 | coverage of lines and branches | 90% | top 99.8% and 99.6%, bank 99.3% and 98.5%, replication 100% | d9648e2 |
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 20/20 (26/30 by the main bench alone) | M3, M4, M6 |
-| `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +174 ps, hold +8.2 ps | S6, 909bb2d |
-| `ebr_bank` sign-off | SIGNOFF PASS | FAIL: slew 0.3276 ns on 1 pin at SS (electrical, pending); setup +6.3 ps, hold +7.6 ps | S12, R8 at 4f0d2ed |
-| `ebr_top` sign-off | SIGNOFF PASS | not met on T7: setup -314.1 ps (func, SS), hold down to -35.3 ps (func, FF) and -61.8 ps (shift, SS), slew on 139 pins at SS, rtl; see the record for every check | S13, T7 at 075198e |
-| top global route overflow | none | T7: 1,670 gcell edges, routed with no violation all the same; T11 (new abstracts): 8,299 after its first pass, 8,281 of them on M7 beside the top's straps | T7 at 075198e, T11 at 8b6cc5c |
+| `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +174 ps, hold +8.2 ps (`signoff` 1.6d) | S16, R5 at 909bb2d |
+| `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +8.0 ps, hold +8.2 ps, 28 checks | S20, R10 at 3ad267b |
+| `ebr_top` sign-off | SIGNOFF PASS | not met on T11: setup -115.0 ps (func, SS) on 53 endpoints and -38.1 ps at TT, hold -23.3 ps (SS) to -24.7 ps (FF) on one path, slew on 185 pins at SS; rtl and lvs pass; see the record for every check | S19, T11 at 8b6cc5c |
+| top global route overflow | none | T11: 8,299 gcell edges after its first pass, 8,281 on M7 beside the top's straps; routed with no violation all the same, as T7 from 1,670 | T11 at 8b6cc5c |
 | top setup after the clock tree | no negative slack | T7: WNS -273 ps, TNS -34 ns; T11: WNS -147.0 ps, TNS -4.7 ns, and after its global route -236.4 ps on 2 endpoints (bank 1's scan inputs), TNS -0.26 ns (flow estimates at SS) | T7, T11 |
 | top hold after the clock tree | no negative slack | T7: +8.8 ps, 2,816 hold buffers; T11: +8.9 ps, 1,350 hold buffers, -4.0 ps after its global route (flow estimates) | T7, T11 |
-| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met: up to 778.5 ps on `clk` (bank 0's registers), `clk_reg` up to 670.8 ps, on extracted wires at SS | own script on T7 |
-| skew | 100 ps | not met: 366.5 ps on `clk` over 21,074 registers of all levels, 115.4 ps on `clk_reg`, on extracted wires at SS | own script on T7 |
+| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met: up to 616.5 ps on `clk` (a top flop behind useful-skew delay cells; partitions' registers up to 583.1 ps), `clk_reg` up to 494.2 ps, on extracted wires at SS | own script on T11 |
+| skew | 100 ps | not met: 287.0 ps on `clk` over 21,191 registers of all levels; `clk_reg` 78.1 ps, on extracted wires at SS | own script on T11 |
 | port registers against the mean clock arrival | close to the mean (sign-off clocks check) | 622 to 643 ps against a mean of 649 ps (flow estimate) | T3 |
 | bank outline and utilization | square, 52% | 136.08 x 136.08 um, 51.3% placed, 52.3% final | P3, R6 |
 | replication outline and utilization | 2:1, 54% | die 65.88 x 127.44 um (1.934, not met; core 2:1), 53.2% placed, 53.8% final | P4, R5 |
 | top outline | 2:1 | 669.60 x 337.02 um (1.987) | P9 |
 | channels between partitions | at most 10 um | 9.94 to 9.99 um | P9 |
 | SLVT share | at most 25% of cells | bank 16.1%, replication 8.6% (routed), top 6.1% (placed), block 13.0% | R4, R5, P9 |
-| scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,337 to 1,339 flops shift on T7's final netlist; bank 4 and replication 4 chains on the final netlists of R6 and R5 | own script |
+| scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,344 to 1,346 flops shift on T11's final netlist (with R8 and R5); bank 4 and replication 4 chains on the final netlists of R6 and R5 | own script |
 | four-state reset | no control output unknown after reset | 4 reset orders, 0 unknown samples | own script, CI |
 | idle standard-cell power | at most 15% of full load | 7.93% on the final netlists of T7, R7 and R5 | own script |
-| flat timing across the hierarchy | no negative slack | not met on T7: setup -449.1 ps (func, SS), -111.6 ps (TT), +23.9 ps (FF), -33.0 ps (shift, SS); hold -29.0 ps (SS), -33.4 ps (TT), -35.3 ps (FF) | own script on T7 |
+| flat timing across the hierarchy | no negative slack | not met on T11: setup -501.1 ps (func, SS, through bank 1's scan input), -350.8 ps (TT), -225.3 ps (FF), met in shift; hold -23.3 ps (SS), -22.8 ps (TT), -28.2 ps (FF) | own script on T11 |
 | static IR drop | 1% in a partition, 2% at the top | partitions pass their 1%; the top's sources are the chip's via points on its M7 straps (`make power-sources`) | S6, S8 |
 
 Runs are listed in `runs/runs.rst` with their commits; figures marked as
