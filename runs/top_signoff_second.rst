@@ -50,7 +50,8 @@ With one extraction at the slow corner, its report reads setup +46.2 ps and
 hold -123.1 ps. These are the flow's figures; sign-off's follow below. The
 final stage's cell count still includes 4,215,886 fillers.
 
-The picture ``doc/images/ebr_top_route.png`` is T7's routed top. The
+The picture ``doc/images/ebr_top_route.png`` was T7's routed top (T11's
+since the third sign-off record). The
 top's own logic sits in a few clusters: west beside the session SRAM,
 east between the banks and the replication partition, and in the
 channels north of, between and south of the bank rows. Wide areas in the

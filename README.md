@@ -21,7 +21,8 @@ east between the banks and the replication partition. The top crosses the
 partitions on M7 (upright) and on M6 between their straps. It was drawn by
 `flow/scripts/layout_image.tcl` and reduced to 1,200 pixels with
 ImageMagick's `convert`. The placed top of run P9 and the routed
-partitions are in `doc/images/`.
+partitions (the bank of R10, the replication partition of R5) are in
+`doc/images/`.
 
 ## Status
 
