@@ -139,6 +139,16 @@ slack          open: setup in func -115.0 ps at SS (53 of 14,400
                endpoints, -0.78 ns in all), -38.1 ps at TT (one), met at
                FF; in shift met; hold -23.3 ps at SS, -21.4 ps at TT,
                -24.7 ps at FF (five endpoints), in both modes
+grid,          pass
+exceptions,
+constrained,
+sdc
+clocks         open: 4 of 301 port registers more than 50 ps from the
+               mean clock arrival (worst ``u_req_xbar.req_way[5]``,
+               98.8 ps at SS, 87.3 at TT, 81.8 at FF), and one clock pin
+               over 60 ps of slew at TT
+               (``u_req_xbar.table_data[32]``, 105.06 ps), in both
+               modes; T7's lockup latch (111.27 ps) is gone
 =============  ==========================================================
 
 The one hold path that misses at every corner,
