@@ -142,7 +142,12 @@ slack          open: setup in func -115.0 ps at SS (53 of 14,400
 grid,          pass
 exceptions,
 constrained,
-sdc
+sdc, power
+drc            pass on every item on the 456 windows that the deck ran
+               (T7: 148 M4.S.1 and 45 M4.AUX.3 markers along the bank
+               rows' edges); failed only for its pending row, which is
+               removed. 154,403 markers of 15 rules that stock blocks
+               break too are not judged
 clocks         open: 4 of 301 port registers more than 50 ps from the
                mean clock arrival (worst ``u_req_xbar.req_way[5]``,
                98.8 ps at SS, 87.3 at TT, 81.8 at FF), and one clock pin
@@ -150,6 +155,14 @@ clocks         open: 4 of 301 port registers more than 50 ps from the
                (``u_req_xbar.table_data[32]``, 105.06 ps), in both
                modes; T7's lockup latch (111.27 ps) is gone
 =============  ==========================================================
+
+Not printed when the session's runs were stopped at 12:25, three hours
+and eleven minutes in: routing, macros, ir, levels, goals, faults and
+record. The routing check's first tile found 4 markers (metal spacing and
+end-of-line keep-out on M2 of net ``_17059_`` at 64.46, 97.96 um), and
+its next part on that tile had run from 09:48 without a result. The
+levels check would read the bank's run S17 (R8, OPEN), since T11 holds
+R8's bank.
 
 The one hold path that misses at every corner,
 ``u_req_xbar.entry[0][34]`` to ``u_req_xbar.req_data[263]``, has a

@@ -34,7 +34,8 @@ sign-off RTL comparison (056c08c to 19f4145; the rtl check passes on T11,
 S19). The design is not signed off. Both partitions route their signals
 on M2 to M5 and leave M6 to their supply straps, so the top routes over
 them on M6 and M7; their abstracts block M1 to M5 over the whole outline
-(80ac11d), and T11's GDS, the first top on them, has no LVS short (S19).
+(80ac11d), and T11's GDS, the first top on them, has no LVS short and
+no judged DRC marker (S19).
 `ebr_repl` passes `signoff run` in both modes (`func`, `shift`) at the
 slow, typical and fast corners (S16, `signoff` 1.6d). `ebr_bank` passes too
 (S20 on R10): its last slew miss is repaired by a stage of its own on the
@@ -61,7 +62,7 @@ Every known miss is listed in `signoff/pending`.
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 20/20 (26/30 by the main bench alone) | M3, M4, M6 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +174 ps, hold +8.2 ps (`signoff` 1.6d) | S16, R5 at 909bb2d |
 | `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +8.0 ps, hold +8.2 ps, 28 checks | S20, R10 at 3ad267b |
-| `ebr_top` sign-off | SIGNOFF PASS | not met on T11: setup -115.0 ps (func, SS) on 53 endpoints and -38.1 ps at TT, hold -23.3 ps (SS) to -24.7 ps (FF) on one path, slew on 185 pins at SS; rtl and lvs pass; see the record for every check | S19, T11 at 8b6cc5c |
+| `ebr_top` sign-off | SIGNOFF PASS | not met on T11: setup -115.0 ps (func, SS) on 53 endpoints and -38.1 ps at TT, hold -23.3 ps (SS) to -24.7 ps (FF) on one path, slew on 185 pins at SS, port skew on 4 registers; rtl, lvs and drc pass; routing, macros, ir and levels not printed before the stop; see the record | S19, T11 at 8b6cc5c |
 | top global route overflow | none | T11: 8,299 gcell edges after its first pass, 8,281 on M7 beside the top's straps; routed with no violation all the same, as T7 from 1,670 | T11 at 8b6cc5c |
 | top setup after the clock tree | no negative slack | T7: WNS -273 ps, TNS -34 ns; T11: WNS -147.0 ps, TNS -4.7 ns, and after its global route -236.4 ps on 2 endpoints (bank 1's scan inputs), TNS -0.26 ns (flow estimates at SS) | T7, T11 |
 | top hold after the clock tree | no negative slack | T7: +8.8 ps, 2,816 hold buffers; T11: +8.9 ps, 1,350 hold buffers, -4.0 ps after its global route (flow estimates) | T7, T11 |
