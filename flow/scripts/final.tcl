@@ -17,11 +17,18 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/6_final.v
 
 # routed timing, extracted with the platform's rules
-read_constraints
-set_propagated_clock [all_clocks]
+# extract_parasitics leaves the timer on estimates: the SPEF is read back,
+# or the report is not of the extracted wires (run T11 printed +124.6 ps of
+# setup slack here; with its SPEF read back the same database missed by
+# 115.0 ps). The constraints are read on the extracted wires, since the
+# port budgets count from the register nearest the mean clock arrival,
+# chosen when they are read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+read_constraints
+set_propagated_clock [all_clocks]
 report_cells final
 foreach port $flow_free_ports {
     set_case_analysis 0 [get_ports $port]

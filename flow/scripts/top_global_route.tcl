@@ -22,17 +22,33 @@ pin_access
 # edges, while run T7 routed with no violation from 1,670.
 global_route -congestion_iterations 5 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose -allow_congestion
 
+# constraints on routed wires
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival, chosen when the file is read. Read before any parasitics, it
+# chose on a tree without wires, and sign-off, which reads it on extracted
+# wires, may choose another register. It is read again on each new
+# estimate, before the repairs that use it.
+proc reread_constraints {} {
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
 # repair on routed wires
 # The routes around and over the partitions are far longer than placement
 # estimated (796 pins over the slew limit on run T3). repair_design takes
 # about 20 minutes here: 35,000 of the 42,076 nets were done after 15.
+# Extracted wires load the drivers more than this estimate: run T11 had 7
+# pins over the slew limit on it and 185 at sign-off (run S19), so the
+# repair keeps a 30% margin on slew and capacitance.
 estimate_parasitics -global_routing
-repair_design
+reread_constraints
+repair_design -slew_margin 30 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
+reread_constraints
 
 # setup repair
 # Setup is repaired in functional mode on the routed wires, in three passes
@@ -52,11 +68,33 @@ foreach port $flow_free_ports {
 # buffers too. The delay cells are freed only for hold repair: freed before
 # repair_design, they served it as slow repeaters (an HB1 on a bank path
 # that missed setup by 15 ps at sign-off, run S9).
+# Run T11 met hold by 10 ps on this estimate and missed it by 24.7 ps at
+# sign-off (S19, a capture register behind five delay cells of the tree),
+# so hold is repaired with 30 ps to spare.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 30 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+check_placement
+
+# setup repair after hold repair
+# Hold buffers lengthen setup paths that share their nets: on run T11 a
+# 143 ps HB4 on the core reset's fanout made it the second worst setup
+# path at sign-off (-98.4 ps, S19). Setup is repaired once more, with the
+# delay cells barred again so that it does not use them as repeaters.
+estimate_parasitics -global_routing
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+foreach port $flow_free_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -max_passes 3 -repair_tns 100 -max_buffer_percent 5
+foreach port $flow_free_ports {
+    unset_case_analysis [get_ports $port]
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_final.rpt
 check_placement
 
 # reports
