@@ -66,6 +66,20 @@ still overflows after 15 extra iterations, so that the detailed router and
 sign-off show where the top lacks tracks. Repair after the top's global
 route takes about 20 minutes for its 42,000 nets.
 
+The top's global routing stage reads its constraints again on each new
+estimate of the routed wires, because the SDC counts the port budgets from
+the register nearest the mean clock arrival, chosen when the file is read,
+and sign-off reads it on extracted wires. Slew and capacitance are
+repaired there with a 30% margin, since run T11 met the limits on this
+estimate and missed them on 185 pins at sign-off. Hold keeps its 10 ps
+margin: T11 missed hold by 24.7 ps at sign-off, but on T12's global route
+a margin of 30 ps (6,695 endpoints) kept the repair running for over two
+hours, and 20 ps (3,826) for over one. Setup is repaired once more after hold
+repair, with the delay cells barred again, because hold buffers lengthen
+setup paths that share their nets. Neither setup repair may remove
+buffers: on T12 the resizer took out those that ``repair_design`` had
+put on a net into bank 1, whose pin then saw a 1,636 ps slew.
+
 In the partitions' global routing stage, slew is repaired again after setup
 repair with a 30% margin, and a second setup repair clones no gates,
 because cloned drivers left slew misses behind.
@@ -104,4 +118,10 @@ typical and fast corners, and the same views of the top. Every Liberty
 model is written in an OpenROAD session with one corner loaded and from a
 copy of the level's SDC without ``set_driving_cell``, because a session
 with several corners gives every view the slow clock-to-output and the
-driving cell would be counted into every arc.
+driving cell would be counted into every arc. ``write_timing_model``
+gives the inputs no slew limit, so each input pin of a partition's
+Liberty model gets the standard cells' 320 ps as ``max_transition``, and
+the top's repair and sign-off then hold the nets into the partitions to it.
+
+The final stage's report reads back the SPEF that it extracts, since the
+extraction alone leaves the timer on estimated wires.

@@ -7,7 +7,7 @@ levels := ebr_bank ebr_repl ebr_top
 
 define top_handoff_view
 $(handoff_dir)/ebr_top_$(1).lib: export FLOW_VIEWS = $(abspath $(final_views))
-$(handoff_dir)/ebr_top_$(1).lib: $(top_dir)/6_final.odb $(final_partition_views) flow/scripts/top_abstract.tcl
+$(handoff_dir)/ebr_top_$(1).lib: $(top_dir)/6_final.odb $(final_partition_views) flow/scripts/top_abstract.tcl flow/scripts/view_slew.tcl
 	@mkdir -p $(handoff_dir)/logs
 	LEVEL=ebr_top FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) FLOW_CORNERS=$(1) HANDOFF_DIR=$(handoff_dir) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/top_abstract.tcl > $(handoff_dir)/logs/ebr_top_$(1).log 2>&1 \

@@ -25,7 +25,7 @@ view_corners := slow typical fast
 # $(1) partition, $(2) corner, $(3) stage, $(4) folder
 define partition_view
 $(4)/$(1)_$(2).sum: $(FLOW_BUILD)/$(1)/$(3).odb flow-force
-	$$(call flow_stamp,$$< flow/$(1)/settings.tcl constraints/$(1).sdc flow/scripts/load.tcl flow/scripts/abstract.tcl)
+	$$(call flow_stamp,$$< flow/$(1)/settings.tcl constraints/$(1).sdc flow/scripts/load.tcl flow/scripts/abstract.tcl flow/scripts/view_slew.tcl)
 
 $(4)/$(1)_$(2).lib: $(4)/$(1)_$(2).sum
 	@mkdir -p $(4)/logs

@@ -54,29 +54,8 @@ if {$view_stage eq "6_final"} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_${corner} -cell_name $level $view_dir/${level}_${corner}.lib
 
-# input slew limit
-# write_timing_model gives the inputs no max_transition, so at the top a
-# net into a partition had no slew limit at all: on run T11, scan_in[6]
-# reached bank 1 with a 1.23 ns slew that neither the top's repair nor
-# sign-off saw, and it cost 887 ps in flat timing. Each input takes the
-# limit of the kit's standard cells (default_max_transition, 320 ps in
-# their Liberty), which the partition's own port buffers are held to.
-set input_slew_limit 320
-set lib_file $view_dir/${level}_${corner}.lib
-set in [open $lib_file]
-set text [read $in]
-close $in
-if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-    utl::error FLW 64 "$lib_file: the view is not in picoseconds"
-}
-set count [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $input_slew_limit;" text]
-if {$count == 0} {
-    utl::error FLW 65 "$lib_file: no input pin found for the slew limit"
-}
-set out [open $lib_file w]
-puts -nonewline $out $text
-close $out
-utl::report "$level: max_transition $input_slew_limit ps on $count input pins and buses"
+source [file dirname [info script]]/view_slew.tcl
+limit_input_slew $level $view_dir/${level}_${corner}.lib
 
 # physical view
 # It is the same at every corner and is written with the slow view. The

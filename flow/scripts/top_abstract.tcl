@@ -27,6 +27,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_${corner} -cell_name $level $handoff_dir/${level}_${corner}.lib
+source [file dirname [info script]]/view_slew.tcl
+limit_input_slew $level $handoff_dir/${level}_${corner}.lib
 
 # physical view
 if {$corner eq "slow"} {

@@ -54,11 +54,14 @@ reread_constraints
 # Setup is repaired in functional mode on the routed wires, in three passes
 # at most. On run T8's global route this took 435 s at three threads and
 # brought the worst slack from -405 to -135 ps and the total from -93 to
-# -0.3 ns.
+# -0.3 ns. The resizer may not remove buffers: on run T12 its two setup
+# repairs removed 11 and 6, and scan_in[6]'s net into bank 1 came out
+# driven by one BUFx24 across 87 fF, with a slew of 1,636 ps at the bank's
+# pin and a setup miss of 268.6 ps on this estimate.
 foreach port $flow_free_ports {
     set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -max_passes 3 -repair_tns 100 -max_buffer_percent 10
+repair_timing -setup -max_passes 3 -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal
 foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
 }
@@ -69,10 +72,13 @@ foreach port $flow_free_ports {
 # repair_design, they served it as slow repeaters (an HB1 on a bank path
 # that missed setup by 15 ps at sign-off, run S9).
 # Run T11 met hold by 10 ps on this estimate and missed it by 24.7 ps at
-# sign-off (S19, a capture register behind five delay cells of the tree),
-# so hold is repaired with 30 ps to spare.
+# sign-off (S19, a capture register behind five delay cells of the tree).
+# A wider margin is too slow here: on T12's global route, 30 ps put 6,695
+# endpoints under repair, which was stopped unfinished after two hours,
+# and 20 ps 3,826, unfinished after one hour; 10 ps (328 endpoints) took
+# minutes.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 30 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_timing.rpt
@@ -82,13 +88,15 @@ check_placement
 # Hold buffers lengthen setup paths that share their nets: on run T11 a
 # 143 ps HB4 on the core reset's fanout made it the second worst setup
 # path at sign-off (-98.4 ps, S19). Setup is repaired once more, with the
-# delay cells barred again so that it does not use them as repeaters.
+# delay cells barred again so that it does not use them as repeaters, and
+# again without removing buffers: on T12 this pass, free to remove them,
+# took six out and left the worst slack at -268.6 ps, from -114.9 ps.
 estimate_parasitics -global_routing
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 foreach port $flow_free_ports {
     set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -max_passes 3 -repair_tns 100 -max_buffer_percent 5
+repair_timing -setup -max_passes 3 -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal
 foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
 }
