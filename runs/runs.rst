@@ -88,6 +88,9 @@ T11  ebr_top     8b6cc5c     routed       n/a     n/a    n/a    8,299     0    4
 T11  ebr_top     8b6cc5c     final        -115.0  -0.8   -23.3  n/a       n/a  see record    n/a
 R9   ebr_bank    0a0a73a     slew eco     +8.0    0      +8.2   n/a       0    see record    n/a
 R10  ebr_bank    3ad267b     slew eco     +8.0    0      +8.2   n/a       0    see record    n/a
+T12  ebr_top     6e36f4a     clock tree   -147.0  -4.7   +9.0   n/a       n/a  39,608        6,492
+T12  ebr_top     see record  global rte   -268.6  -0.3   +1.1   8,237     n/a  40,792        6,740
+T13  ebr_top     f7aeacf     global rte   -114.4  -0.1   -7.9   8,237     n/a  40,803        6,741
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -136,7 +139,12 @@ from the final stage's SPEF (the stage's own report leaves its extraction
 out) and equals sign-off's S19 at SS. R9 is the bank's slew stage on R8's
 repair stage, whose database lost the router's patches, and R10 the same
 stage with the database written before its closing extraction
-(``runs/top_signoff_third.rst``).
+(``runs/top_signoff_third.rst``). T12 is T11's placement with the clock
+tree of 6e36f4a on the views of R10 and R5 with their new input slew
+limits; its global-route row is the stage of 6e36f4a with a hold margin
+of 10 ps (the stage's 30 ps, and 20 ps, ran for hours in hold repair and
+were stopped). T13 is T12's clock tree with the global route of f7aeacf
+(``runs/top_signoff_fourth.rst``).
 
 Sign-off runs
 -------------
@@ -178,6 +186,8 @@ S18  ebr_bank    stopped after 25 checks       R9: electrical and slack pass; ro
                                                fail on the lost patches (see record)
 S19  ebr_top     see record                    T11 with R8 and R5, both modes, every check
 S20  ebr_bank    PASS, 28 checks               R10; setup +8.0 ps, hold +8.2 ps, electrical met
+S21  ebr_top     FAIL (macros on a stale row;  T11, S19's unprinted checks with ``--only``:
+                 goals and record error)       routing and ir pass, levels open (S17)
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs
@@ -224,3 +234,8 @@ Records
   repair at global route (T8r), blocked channels (T9a), the RTL coding
   for the rtl check, the shallower clock tree and the new global route
   settings (T9 to T11, S15).
+- ``top_signoff_third.rst``: T11 routed and judged (S19), its own
+  checks, the bank's slew stage (R9, R10) and S16 to S20.
+- ``top_signoff_fourth.rst``: the rest of T11's sign-off (S21), its idle
+  power and hand-off views, the timing views' input slew limits, and the
+  top's new global routes (T12, T13).

@@ -49,9 +49,20 @@ both modes (S19, not signed off): setup -115.0 ps at SS on 53 endpoints
 (-0.78 ns in all; T7: -314.1 ps on 1,931), -38.1 ps at TT on one, met at
 FF; hold -23.3 ps on one path (T7: down to -61.8 ps); 185 pins over the
 slew limit at SS (T7: 139). The worst setup path is bank 1's scan input,
-fed straight from a south scan port over a 67 fF net. Checks that S19 had
-not printed when the session's runs were stopped are listed in the record.
-Every known miss is listed in `signoff/pending`.
+fed straight from a south scan port over a 67 fF net. The checks that S19
+had not printed ran on the same layout in S21: routing, ir and macros pass
+(macros failed only for a stale pending row, now removed), levels is open
+because T11 holds R8's bank, and record fails since no run of the top has
+been recorded. Every known miss is listed in `signoff/pending`.
+
+Since T11 the partitions' timing views limit the slew at their inputs,
+and the top's global-route stage reads its constraints on the routed
+estimate, repairs slew with a 30% margin and keeps the buffers that
+repair puts in (6e36f4a, f7aeacf). T13, the top rebuilt with them from
+the clock tree on T11's placement, ends its global route at -114.4 ps
+(flow estimate, T11 -236.4 ps) on bank 1's two scan inputs, with 4 pins
+over the slew limit (T11 7); it has not been routed and judged yet (see
+`runs/top_signoff_fourth.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -62,10 +73,10 @@ Every known miss is listed in `signoff/pending`.
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 20/20 (26/30 by the main bench alone) | M3, M4, M6 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +174 ps, hold +8.2 ps (`signoff` 1.6d) | S16, R5 at 909bb2d |
 | `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +8.0 ps, hold +8.2 ps, 28 checks | S20, R10 at 3ad267b |
-| `ebr_top` sign-off | SIGNOFF PASS | not met on T11: setup -115.0 ps (func, SS) on 53 endpoints and -38.1 ps at TT, hold -23.3 ps (SS) to -24.7 ps (FF) on one path, slew on 185 pins at SS, port skew on 4 registers; rtl, lvs and drc pass; routing, macros, ir and levels not printed before the stop; see the record | S19, T11 at 8b6cc5c |
+| `ebr_top` sign-off | SIGNOFF PASS | not met on T11: setup -115.0 ps (func, SS) on 53 endpoints and -38.1 ps at TT, hold -23.3 ps (SS) to -24.7 ps (FF) on one path, slew on 185 pins at SS, port skew on 4 registers; rtl, lvs, drc, routing, ir and macros pass; levels open (bank R8), record not yet recorded; see the records | S19 and S21, T11 at 8b6cc5c |
 | top global route overflow | none | T11: 8,299 gcell edges after its first pass, 8,281 on M7 beside the top's straps; routed with no violation all the same, as T7 from 1,670 | T11 at 8b6cc5c |
-| top setup after the clock tree | no negative slack | T7: WNS -273 ps, TNS -34 ns; T11: WNS -147.0 ps, TNS -4.7 ns, and after its global route -236.4 ps on 2 endpoints (bank 1's scan inputs), TNS -0.26 ns (flow estimates at SS) | T7, T11 |
-| top hold after the clock tree | no negative slack | T7: +8.8 ps, 2,816 hold buffers; T11: +8.9 ps, 1,350 hold buffers, -4.0 ps after its global route (flow estimates) | T7, T11 |
+| top setup after the clock tree | no negative slack | T7: WNS -273 ps, TNS -34 ns; T11: WNS -147.0 ps, TNS -4.7 ns, and after its global route -236.4 ps on 2 endpoints (bank 1's scan inputs), TNS -0.26 ns; T13 after its global route -114.4 ps on the same 2 endpoints, TNS -0.12 ns (flow estimates at SS) | T7, T11, T13 at f7aeacf |
+| top hold after the clock tree | no negative slack | T7: +8.8 ps, 2,816 hold buffers; T11: +8.9 ps, 1,350 hold buffers, -4.0 ps after its global route; T13: -7.9 ps after its global route (flow estimates) | T7, T11, T13 |
 | insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met: up to 616.5 ps on `clk` (a top flop behind useful-skew delay cells; partitions' registers up to 583.1 ps), `clk_reg` up to 494.2 ps, on extracted wires at SS | own script on T11 |
 | skew | 100 ps | not met: 287.0 ps on `clk` over 21,191 registers of all levels; `clk_reg` 78.1 ps, on extracted wires at SS | own script on T11 |
 | port registers against the mean clock arrival | close to the mean (sign-off clocks check) | 622 to 643 ps against a mean of 649 ps (flow estimate) | T3 |
@@ -76,7 +87,7 @@ Every known miss is listed in `signoff/pending`.
 | SLVT share | at most 25% of cells | bank 16.1%, replication 8.6% (routed), top 6.1% (placed), block 13.0% | R4, R5, P9 |
 | scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,344 to 1,346 flops shift on T11's final netlist (with R8 and R5); bank 4 and replication 4 chains on the final netlists of R6 and R5 | own script |
 | four-state reset | no control output unknown after reset | 4 reset orders, 0 unknown samples | own script, CI |
-| idle standard-cell power | at most 15% of full load | 7.93% on the final netlists of T7, R7 and R5 | own script |
+| idle standard-cell power | at most 15% of full load | 7.16% on the final netlists of T11, R8 and R5 (T7: 7.93%) | own script on T11 |
 | flat timing across the hierarchy | no negative slack | not met on T11: setup -501.1 ps (func, SS, through bank 1's scan input), -350.8 ps (TT), -225.3 ps (FF), met in shift; hold -23.3 ps (SS), -22.8 ps (TT), -28.2 ps (FF) | own script on T11 |
 | static IR drop | 1% in a partition, 2% at the top | partitions pass their 1%; the top's sources are the chip's via points on its M7 straps (`make power-sources`) | S6, S8 |
 
