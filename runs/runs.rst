@@ -188,6 +188,8 @@ S19  ebr_top     see record                    T11 with R8 and R5, both modes, e
 S20  ebr_bank    PASS, 28 checks               R10; setup +8.0 ps, hold +8.2 ps, electrical met
 S21  ebr_top     FAIL (macros on a stale row;  T11, S19's unprinted checks with ``--only``:
                  goals and record error)       routing and ir pass, levels open (S17)
+S22  ebr_top     PARTIAL, bench and goals      T11's configuration, ``--only bench,goals``
+                 pass
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

@@ -40,8 +40,13 @@ record      error: ``runs/signoff.csv`` has no row for the top, since no
             ``ebr_top:record`` now lists it
 ==========  ===============================================================
 
-With S19, every check of the top has now printed a verdict on T11 but
-goals (see above) and the whole-run figures that record compares.
+S22 then ran ``signoff run signoff/ebr_top.toml --only bench,goals -j 1``
+in the same build at 16:30: bench passes (15 of 15 items, 204 s) and
+goals pass (2 of 2: header interval 2,000 and replica interval 1,000
+milli-cycles). With S19, S21 and S22, every check of the top has printed
+a verdict on T11's layout and configuration, in three invocations: S19's
+whole run was stopped before its last seven checks, which S21 and S22 ran
+with ``--only``. Record fails until a run of the top is recorded.
 
 Own checks on T11
 -----------------

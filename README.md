@@ -53,7 +53,7 @@ fed straight from a south scan port over a 67 fF net. The checks that S19
 had not printed ran on the same layout in S21: routing, ir and macros pass
 (macros failed only for a stale pending row, now removed), levels is open
 because T11 holds R8's bank, and record fails since no run of the top has
-been recorded. Every known miss is listed in `signoff/pending`.
+been recorded; bench and goals pass again on its configuration (S22). Every known miss is listed in `signoff/pending`.
 
 Since T11 the partitions' timing views limit the slew at their inputs,
 and the top's global-route stage reads its constraints on the routed
@@ -73,7 +73,7 @@ over the slew limit (T11 7); it has not been routed and judged yet (see
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 20/20 (26/30 by the main bench alone) | M3, M4, M6 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +174 ps, hold +8.2 ps (`signoff` 1.6d) | S16, R5 at 909bb2d |
 | `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +8.0 ps, hold +8.2 ps, 28 checks | S20, R10 at 3ad267b |
-| `ebr_top` sign-off | SIGNOFF PASS | not met on T11: setup -115.0 ps (func, SS) on 53 endpoints and -38.1 ps at TT, hold -23.3 ps (SS) to -24.7 ps (FF) on one path, slew on 185 pins at SS, port skew on 4 registers; rtl, lvs, drc, routing, ir and macros pass; levels open (bank R8), record not yet recorded; see the records | S19 and S21, T11 at 8b6cc5c |
+| `ebr_top` sign-off | SIGNOFF PASS | not met on T11: setup -115.0 ps (func, SS) on 53 endpoints and -38.1 ps at TT, hold -23.3 ps (SS) to -24.7 ps (FF) on one path, slew on 185 pins at SS, port skew on 4 registers; rtl, lvs, drc, routing, ir, macros and goals pass; levels open (bank R8), record not yet recorded; see the records | S19, S21 and S22, T11 at 8b6cc5c |
 | top global route overflow | none | T11: 8,299 gcell edges after its first pass, 8,281 on M7 beside the top's straps; routed with no violation all the same, as T7 from 1,670 | T11 at 8b6cc5c |
 | top setup after the clock tree | no negative slack | T7: WNS -273 ps, TNS -34 ns; T11: WNS -147.0 ps, TNS -4.7 ns, and after its global route -236.4 ps on 2 endpoints (bank 1's scan inputs), TNS -0.26 ns; T13 after its global route -114.4 ps on the same 2 endpoints, TNS -0.12 ns (flow estimates at SS) | T7, T11, T13 at f7aeacf |
 | top hold after the clock tree | no negative slack | T7: +8.8 ps, 2,816 hold buffers; T11: +8.9 ps, 1,350 hold buffers, -4.0 ps after its global route; T13: -7.9 ps after its global route (flow estimates) | T7, T11, T13 |
