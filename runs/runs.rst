@@ -91,6 +91,8 @@ R10  ebr_bank    3ad267b     slew eco     +8.0    0      +8.2   n/a       0    s
 T12  ebr_top     6e36f4a     clock tree   -147.0  -4.7   +9.0   n/a       n/a  39,608        6,492
 T12  ebr_top     see record  global rte   -268.6  -0.3   +1.1   8,237     n/a  40,792        6,740
 T13  ebr_top     f7aeacf     global rte   -114.4  -0.1   -7.9   8,237     n/a  40,803        6,741
+T13  ebr_top     f7aeacf     routed       n/a     n/a    n/a    8,237     0    40,803        6,741
+T13  ebr_top     f7aeacf     final        -37.7   -0.2   +14.6  n/a       n/a  see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -143,7 +145,9 @@ stage with the database written before its closing extraction
 tree of 6e36f4a on the views of R10 and R5 with their new input slew
 limits; its global-route row is the stage of 6e36f4a with a hold margin
 of 10 ps (the stage's 30 ps, and 20 ps, ran for hours in hold repair and
-were stopped). T13 is T12's clock tree with the global route of f7aeacf
+were stopped). T13 is T12's clock tree with the global route of f7aeacf,
+routed in detail and finished with the stages of f7aeacf; its final row
+is the final stage's own report on its SPEF, at the slow corner only
 (``runs/top_signoff_fourth.rst``).
 
 Sign-off runs

@@ -5,8 +5,8 @@ The checks that S19 had not printed on T11 were run on the same layout
 (S21). The partitions' timing views gained a slew limit on their inputs,
 and the top's global-route stage was changed on S19's findings; the top
 was then built again from the clock tree on T11's placement (T12, T13),
-and judged at global route. Neither T12 nor T13 was routed in detail in
-this pass.
+and judged at global route. T13 was routed in detail and finished; it
+has not been judged by ``signoff run``.
 
 The rest of T11's sign-off (S21)
 --------------------------------
@@ -159,5 +159,30 @@ corner, after the last setup repair resized cells on it. The four slew
 misses are at most 354.9 ps (``u_req_xbar.req_data[377]``), against 547
 before the stage's repair.
 
-T13's detailed route was started from this global route at 16:24 at the
-stage's 12 threads; see the last section.
+T13's detailed route and final stage
+------------------------------------
+
+T13's detailed route ran from that global route from 16:24 with the
+stage's command at its pinned 12 threads: 6,293 s, a peak of 27.3 GB,
+and no violation after eight passes (16,496; 2,310; 1,566; 76; 3; 1; 1;
+0), 752,213 um of wire (T11: 747,324 um in ten passes), 511,445 vias.
+The final stage of f7aeacf (357 s) then reported, at SS in functional
+mode, on its own extraction read back from its SPEF:
+
+==================  ================  =================
+final stage         T11 (S19, SS)     T13 (flow, SS)
+==================  ================  =================
+setup WNS           -115.0 ps         -37.7 ps
+setup TNS           -0.78 ns          -0.15 ns
+hold WNS            -23.3 ps          +14.6 ps
+==================  ================  =================
+
+T13's figures are the flow's, not sign-off's: the flow extracts without
+the platform's via resistance and its final stage loads only the slow
+corner, so hold at the fast corner, slew and the clocks checks are not
+in them. Its worst setup paths are ``u_counters.flood_q`` from the core
+reset synchronizer (-37.7 ps), the table engine's ``tcpl_data[28]``
+(-29.0 ps) and ``scan_in[4]`` into bank 1 (-28.6 ps). T13 is in
+``/var/cache/ebr-build-t13`` (not a committed path): its GDS, sign-off
+run and own checks were not made in this pass, and its build holds no
+partition databases beside the partitions' GDS of R10 and R5.

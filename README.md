@@ -61,8 +61,10 @@ estimate, repairs slew with a 30% margin and keeps the buffers that
 repair puts in (6e36f4a, f7aeacf). T13, the top rebuilt with them from
 the clock tree on T11's placement, ends its global route at -114.4 ps
 (flow estimate, T11 -236.4 ps) on bank 1's two scan inputs, with 4 pins
-over the slew limit (T11 7); it has not been routed and judged yet (see
-`runs/top_signoff_fourth.rst`).
+over the slew limit (T11 7). Routed in detail with no violation, its final
+stage reports setup -37.7 ps and hold +14.6 ps at SS on its own extraction
+(T11 at sign-off: -115.0 and -23.3 ps); T13 has not been judged by
+`signoff run` yet (see `runs/top_signoff_fourth.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
