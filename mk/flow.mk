@@ -52,16 +52,30 @@ $(FLOW_BUILD)/$(1)/rtl.list: flow-force
 $(FLOW_BUILD)/$(1)/1_synth.sum: $(FLOW_BUILD)/$(1)/rtl.list flow-force
 	$$(call flow_stamp,$$$$(cat $$<) flow/$(1)/config.mk constraints/$(1).sdc,$$($(1)_parameters) dont_use=$(SYNTH_DONT_USE))
 
-$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.sum
+# The netlist is written first and linked by ORFS after, so that a level
+# whose link needs the views of other levels can start its netlist without
+# them.
+$(1)_orfs_settings = DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk ebr_build=$(abspath $(FLOW_BUILD)/$(1)) \
+	  WORK_HOME=$(abspath $$($(1)_orfs)) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' $$($(1)_parameters)
+$(1)_netlist := $$($(1)_orfs)/results/asap7/$(1)/base/1_2_yosys.v
+
+$$($(1)_netlist): $(FLOW_BUILD)/$(1)/1_synth.sum
 	rm -rf $$($(1)_orfs)
 	@mkdir -p $$($(1)_dir)/logs
+	/usr/bin/time -f '1_yosys: %e s, %M kB' -o $$($(1)_dir)/logs/1_yosys.time \
+	  $(MAKE) -C $(FLOW_HOME) --no-print-directory $$($(1)_orfs_settings) \
+	  $$(abspath $$@) > $$($(1)_dir)/logs/1_yosys.log 2>&1 \
+	  || { tail -n 30 $$($(1)_dir)/logs/1_yosys.log; exit 1; }
+	@cat $$($(1)_dir)/logs/1_yosys.time
+
+$(FLOW_BUILD)/$(1)/1_synth.v: $$($(1)_netlist)
+	@mkdir -p $$($(1)_dir)/logs
 	/usr/bin/time -f '1_synth: %e s, %M kB' -o $$($(1)_dir)/logs/1_synth.time \
-	  $(MAKE) -C $(FLOW_HOME) --no-print-directory \
-	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk ebr_build=$(abspath $(FLOW_BUILD)/$(1)) \
-	  WORK_HOME=$(abspath $$($(1)_orfs)) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
-	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' $$($(1)_parameters) synth > $$($(1)_dir)/logs/1_synth.log 2>&1 \
+	  $(MAKE) -C $(FLOW_HOME) --no-print-directory $$($(1)_orfs_settings) \
+	  synth > $$($(1)_dir)/logs/1_synth.log 2>&1 \
 	  || { tail -n 30 $$($(1)_dir)/logs/1_synth.log; exit 1; }
-	cp $$($(1)_orfs)/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp $$< $$@
 	cp $$($(1)_orfs)/reports/asap7/$(1)/base/synth_stat.txt $$($(1)_dir)/1_synth_stat.txt
 	@cat $$($(1)_dir)/logs/1_synth.time
 

@@ -57,7 +57,8 @@ final_partition_views := $(foreach partition,$(partitions),$(foreach corner,$(vi
 
 # top synthesis
 # The ORFS synthesis links its netlist with the partitions' LEF, so the
-# views must exist. A new view alone does not call for a new netlist.
+# views must exist, though the netlist itself (top-netlist) needs none. A
+# new view alone does not call for a new netlist.
 $(top_dir)/1_synth.v: | $(place_views)/ebr_bank.lef $(place_views)/ebr_repl.lef
 
 # top stages
@@ -115,11 +116,13 @@ $(top_dir)/top_place.png: export QT_QPA_PLATFORM = offscreen
 $(top_dir)/top_place.png: $(top_dir)/3_placed.odb flow/scripts/top_image.tcl
 	$(call flow_openroad,ebr_top,top_place_image,flow/scripts/top_image.tcl)
 
-.PHONY: partition-views early-views final-views top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: partition-views early-views repl-place-views final-views top-netlist top-synth top-floorplan top-place top-cts top-route top-final
 
 partition-views: $(partition_views)
 early-views: $(early_partition_views)
+repl-place-views: $(filter $(place_views)/ebr_repl_%,$(early_partition_views))
 final-views: $(final_partition_views)
+top-netlist: $(ebr_top_netlist)
 top-synth: $(top_dir)/1_synth.v
 top-floorplan: $(top_dir)/2_grid.odb
 top-place: $(top_dir)/3_placed.odb $(top_dir)/3_placed_timing.rpt $(top_dir)/top_place.png
