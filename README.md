@@ -126,10 +126,12 @@ and 26,000) are twice the requirements' estimates of 20,000, 19,000 and
 
 The test command is `make ci` (what `.ci/run` calls). It runs, for every
 level, `signoff run --only lock,design,bench,mutants,coverage`, the
-four-state reset simulation and its bad-input test, then the bank flow
-through global placement with the floorplan check, `signoff run --early` on
-every level and the floorplan check's own bad-input test, and closes with a
-line of passed and failed steps.
+four-state reset simulation and its bad-input test, the bank flow through
+global placement with the floorplan check, `signoff run --early` on every
+level and the floorplan check's own bad-input test, and closes with a line
+of passed and failed steps. The function checks and the flow run side by
+side, and the steps share the cores that the run may use (`nproc`, or
+`CI_CORES`). Each step has its log in `build/ci/`.
 
 | command | does |
 |---|---|
