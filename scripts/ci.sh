@@ -37,7 +37,7 @@ step() {
 
 # function checks at every level, mutants and coverage included
 step function_ebr_top signoff run signoff/ebr_top.toml --only lock,design,bench,mutants,coverage \
-  -j "$(share 1 3)" --out build/ci/function_ebr_top &
+  -j "$(share 1 2)" --out build/ci/function_ebr_top &
 {
   for level in ebr_bank ebr_repl; do
     step "function_$level" signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage \
