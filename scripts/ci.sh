@@ -80,6 +80,7 @@ netlist=$!
 # for every make above.
 wait $bank $repl $netlist
 
+# the bank's early checks, beside the top's synthesis
 {
   step early_ebr_bank signoff run signoff/ebr_bank.toml --early build/ebr_bank/3_1_global_place.odb \
     -j "$(share 1 5)" --out build/ci/early_ebr_bank
@@ -90,6 +91,7 @@ wait $bank $repl $netlist
 step synth_ebr_top make -j "$(share 1 5)" top-synth early-views
 step early_ebr_top signoff run signoff/ebr_top.toml --early build/ebr_top/1_synth.v -D partition_views=build/views/place \
   -j "$(share 1 2)" --out build/ci/early_ebr_top
+
 wait
 
 # summary
