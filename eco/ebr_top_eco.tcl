@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../flow/scripts/top_load.tcl
 source [file dirname [info script]]/port_timing.tcl
+source [file dirname [info script]]/../flow/scripts/route_changed.tcl
 
 set ::clock_tree_built 1
 set sdc_file $root/constraints/ebr_top_eco.sdc
@@ -210,106 +211,7 @@ foreach inst [$block getInsts] {
 # nets to route again
 # Every net on a new or resized cell and every moved port's net loses its
 # wires. All other wires stay as the base routed them.
-set touched {}
-foreach net $moved_nets {
-    dict set touched [$net getName] $net
-}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-# A net whose only change is a moved port pin is not seen by the global
-# router, so one of its cell pins is connected again.
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
-utl::report "eco: [dict size $touched] nets routed again"
-foreach net [dict values $touched] {
-    if {![llength [$net getGuides]]} {
-        utl::error FLW 156 "[$net getName] has no global route after the edits"
-    }
-}
-
-# held wires
-# The detailed router routes every net that it reads with guides again,
-# which at the top took 22 GB before its first pass ended. Every signal net
-# that keeps its wires is therefore lent to the router as a special net,
-# its wires copied as special shapes that it routes around, and its own
-# wires are detached meanwhile and put back after the route. Held nets lose
-# their global route guides, which only the router reads.
-proc hold_wires {touched} {
-    set held {}
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set swire [odb::dbSWire_create $net ROUTED]
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    set box [$via getBBox]
-                    odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
-                        [expr {[$shape yMin] - [$box yMin]}] NONE
-                } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax] NONE
-                }
-            }
-        }
-        $wire detach
-        $net clearGuides
-        $net setSpecial
-        lappend held [list $net $wire $swire]
-    }
-    return $held
-}
-set held [hold_wires $touched]
-utl::report "eco: [llength $held] nets held"
-
-# The router writes pin access back for every pin, and crashed doing so on
-# the base's stored access points, so they are cleared first.
-set cleared {}
-foreach inst [$block getInsts] {
-    set key "[[$inst getMaster] getName] [$inst getPinAccessIdx]"
-    if {![dict exists $cleared $key]} {
-        [$inst getMaster] clearPinAccess [$inst getPinAccessIdx]
-        dict set cleared $key 1
-    }
-    foreach iterm [$inst getITerms] {
-        $iterm clearPrefAccessPoints
-    }
-}
-foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-}
-
-# detailed routing
-detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 20 -verbose 1
-foreach entry $held {
-    lassign $entry net wire swire
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-}
-if {![design_is_routed]} {
-    utl::error FLW 153 "nets are left unrouted after the ECO"
-}
+route_touched [touched_nets $changed $moved_nets] $eco_dir/route
 
 # filler and frozen grid
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -84,9 +84,10 @@ $(eval $(call top_stage,3_placed,$(top_dir)/3_global.odb,flow/scripts/top_place.
 # and repairs see the slow and the fast corner.
 top_route_inputs := flow/ebr_top/settings.tcl constraints/ebr_top.sdc flow/scripts/load.tcl flow/scripts/top_load.tcl $(final_partition_views)
 
+# $(1) stage, $(2) the stage before, $(3) script, $(4) corners, $(5) more inputs
 define top_route_stage
 $(top_dir)/$(1).sum: $(2) $(final_partition_views) flow-force
-	$$(call flow_stamp,$(2) $(top_route_inputs) $(3))
+	$$(call flow_stamp,$(2) $(top_route_inputs) $(3) $(5))
 
 $(top_dir)/$(1).odb: export FLOW_VIEWS = $(abspath $(final_views))
 $(top_dir)/$(1).odb: $(top_dir)/$(1).sum
@@ -96,9 +97,10 @@ endef
 $(eval $(call top_route_stage,4_cts,$(top_dir)/3_placed.odb,flow/scripts/top_cts.tcl,slow fast))
 $(eval $(call top_route_stage,5_1_global_route,$(top_dir)/4_cts.odb,flow/scripts/top_global_route.tcl,slow fast))
 $(eval $(call top_route_stage,5_2_route,$(top_dir)/5_1_global_route.odb,flow/scripts/top_detail_route.tcl))
-$(eval $(call top_route_stage,6_final,$(top_dir)/5_2_route.odb,flow/scripts/final.tcl,$(final_corners)))
+$(eval $(call top_route_stage,5_3_repair,$(top_dir)/5_2_route.odb,flow/scripts/top_repair.tcl,slow fast,flow/scripts/route_changed.tcl))
+$(eval $(call top_route_stage,6_final,$(top_dir)/5_3_repair.odb,flow/scripts/final.tcl,$(final_corners)))
 
-$(top_dir)/6_final.odb: export FINAL_FROM = 5_2_route
+$(top_dir)/6_final.odb: export FINAL_FROM = 5_3_repair
 
 $(top_dir)/6_final.def $(top_dir)/6_final.v: $(top_dir)/6_final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
@@ -124,7 +126,7 @@ top-synth: $(top_dir)/1_synth.v
 top-floorplan: $(top_dir)/2_grid.odb
 top-place: $(top_dir)/3_placed.odb $(top_dir)/3_placed_timing.rpt $(top_dir)/top_place.png
 top-cts: $(top_dir)/4_cts.odb
-top-route: $(top_dir)/5_2_route.odb
+top-route: $(top_dir)/5_3_repair.odb
 top-final: $(top_dir)/6_final.gds
 
 # chip via points on the top's M7 straps, the power sources of its drop

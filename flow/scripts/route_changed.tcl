@@ -1,0 +1,110 @@
+# incremental routing of a routed top
+# Used after global_route -start_incremental and the edits. The nets in
+# touched lose their wires and are routed again; every other signal net
+# keeps the wires that it has.
+
+proc touched_nets {cells {nets {}}} {
+    set touched {}
+    foreach net $nets {
+        dict set touched [$net getName] $net
+    }
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    return $touched
+}
+
+# The detailed router routes every net that it reads with guides again,
+# which at the top took 22 GB before its first pass ended (run E1). Every
+# signal net that keeps its wires is therefore lent to the router as a
+# special net, its wires copied as special shapes that it routes around,
+# and its own wires are detached meanwhile and put back after the route.
+# Held nets lose their global route guides, which only the router reads.
+proc hold_wires {touched} {
+    set held {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    set box [$via getBBox]
+                    odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+                        [expr {[$shape yMin] - [$box yMin]}] NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] NONE
+                }
+            }
+        }
+        $wire detach
+        $net clearGuides
+        $net setSpecial
+        lappend held [list $net $wire $swire]
+    }
+    return $held
+}
+
+proc route_touched {touched report_prefix} {
+    # A net whose only change is a moved port pin is not seen by the
+    # global router, so one of its cell pins is connected again.
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file ${report_prefix}_congestion.rpt
+    utl::report "[dict size $touched] nets routed again"
+    foreach net [dict values $touched] {
+        if {![llength [$net getGuides]]} {
+            utl::error FLW 156 "[$net getName] has no global route after the edits"
+        }
+    }
+    set held [hold_wires $touched]
+    utl::report "[llength $held] nets held"
+
+    # The router writes pin access back for every pin, and crashed doing
+    # so on the stored access points, so they are cleared first.
+    set block [ord::get_db_block]
+    set cleared {}
+    foreach inst [$block getInsts] {
+        set key "[[$inst getMaster] getName] [$inst getPinAccessIdx]"
+        if {![dict exists $cleared $key]} {
+            [$inst getMaster] clearPinAccess [$inst getPinAccessIdx]
+            dict set cleared $key 1
+        }
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+
+    detailed_route -output_drc ${report_prefix}_drc.rpt -droute_end_iter 20 -verbose 1
+    foreach entry $held {
+        lassign $entry net wire swire
+        odb::dbSWire_destroy $swire
+        $net clearSpecial
+        $wire attach $net
+    }
+    if {![design_is_routed]} {
+        utl::error FLW 153 "nets are left unrouted after the edits"
+    }
+}

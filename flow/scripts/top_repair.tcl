@@ -1,0 +1,66 @@
+source [file dirname [info script]]/top_load.tcl
+source [file dirname [info script]]/route_changed.tcl
+
+set ::clock_tree_built 1
+load_stage 5_2_route
+set block [ord::get_db_block]
+
+# parasitics of the routed wires
+# The resizer uses parasitics read from a SPEF, not those extracted in the
+# session, so they are written and read back for each corner.
+set_cut_resistance
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_repair_before.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_3_repair_before.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
+report_check_types -max_slew -max_capacitance -violators
+foreach port $flow_free_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+utl::report "functional timing before the repairs"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach port $flow_free_ports {
+    unset_case_analysis [get_ports $port]
+}
+
+# repairs
+# Every placed cell is locked, so that only new and resized cells move,
+# and the global router follows the edits.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
+global_route -start_incremental
+
+# Only the repaired nets are routed again, so the margins are those of a
+# route that differs little from the one extracted.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+foreach port $flow_free_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -setup_margin 10 -max_passes 3 -skip_buffer_removal -skip_gate_cloning
+foreach port $flow_free_ports {
+    unset_case_analysis [get_ports $port]
+}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set changed [place_changed $before]
+utl::report "repair: [llength $changed] cells new or resized"
+
+# routing of the repaired nets
+route_touched [touched_nets $changed] $build_dir/5_3_repair
+check_antennas -report_file $build_dir/5_3_antennas.rpt
+save_stage 5_3_repair
