@@ -99,9 +99,10 @@ $(eval $(call top_route_stage,4_cts,$(top_dir)/3_placed.odb,flow/scripts/top_cts
 $(eval $(call top_route_stage,5_1_global_route,$(top_dir)/4_cts.odb,flow/scripts/top_global_route.tcl,slow fast))
 $(eval $(call top_route_stage,5_2_route,$(top_dir)/5_1_global_route.odb,flow/scripts/top_detail_route.tcl))
 $(eval $(call top_route_stage,5_3_repair,$(top_dir)/5_2_route.odb,flow/scripts/top_repair.tcl,slow fast,flow/scripts/route_changed.tcl))
-$(eval $(call top_route_stage,6_final,$(top_dir)/5_3_repair.odb,flow/scripts/final.tcl,$(final_corners)))
+$(eval $(call top_route_stage,5_4_clean,$(top_dir)/5_3_repair.odb,flow/scripts/top_route_clean.tcl,slow,flow/scripts/route_changed.tcl))
+$(eval $(call top_route_stage,6_final,$(top_dir)/5_4_clean.odb,flow/scripts/final.tcl,$(final_corners)))
 
-$(top_dir)/6_final.odb: export FINAL_FROM = 5_3_repair
+$(top_dir)/6_final.odb: export FINAL_FROM = 5_4_clean
 
 $(top_dir)/6_final.def $(top_dir)/6_final.v: $(top_dir)/6_final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
@@ -129,7 +130,7 @@ top-synth: $(top_dir)/1_synth.v
 top-floorplan: $(top_dir)/2_grid.odb
 top-place: $(top_dir)/3_placed.odb $(top_dir)/3_placed_timing.rpt $(top_dir)/top_place.png
 top-cts: $(top_dir)/4_cts.odb
-top-route: $(top_dir)/5_3_repair.odb
+top-route: $(top_dir)/5_4_clean.odb
 top-final: $(top_dir)/6_final.gds
 
 # chip via points on the top's M7 straps, the power sources of its drop
