@@ -76,6 +76,10 @@ proc route_touched {touched report_prefix} {
             utl::error FLW 156 "[$net getName] has no global route after the edits"
         }
     }
+    detail_route_touched $touched $report_prefix
+}
+
+proc detail_route_touched {touched report_prefix} {
     set held [hold_wires $touched]
     utl::report "[llength $held] nets held"
 
