@@ -31,16 +31,19 @@ close $in
 utl::report "[dict size $touched] nets on the repair route's markers"
 
 # The incremental global router routed none of these nets again, since
-# the repair stage had taken the held nets' guides, so every net is
-# routed globally afresh and only the markers' nets keep their guides.
+# the repair stage had taken the held nets' guides. They lose their wires,
+# which the global router would keep, and every net is routed globally
+# afresh, of which only the markers' nets keep their guides.
 if {[dict size $touched]} {
+    foreach net [dict values $touched] {
+        odb::dbWire_destroy [$net getWire]
+    }
     set_routing_layers -signal M2-M8 -clock M4-$signal_top_layer
     set_global_routing_layer_adjustment M2-M5 0.25
     set_global_routing_layer_adjustment M6-$signal_top_layer 0.10
     set_global_routing_layer_adjustment M8 1.0
     global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build_dir/5_4_congestion.rpt
     foreach net [dict values $touched] {
-        odb::dbWire_destroy [$net getWire]
         if {![llength [$net getGuides]]} {
             utl::error FLW 161 "[$net getName] has no global route"
         }
