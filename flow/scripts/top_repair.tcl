@@ -42,18 +42,24 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 global_route -start_incremental
 
+# Setup is repaired first, by sizing and threshold swaps alone, while
+# every net is timed on its extracted wires. A net that a repair adds has
+# no parasitics until it is routed (EST-0027, wire load models), and on
+# run T14 the slew repair's 48 buffers made the worst paths look met: the
+# setup repair then saw +12.1 ps where the routed result was -77.4 ps.
+foreach port $flow_free_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -setup_margin 10 -max_passes 5 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+foreach port $flow_free_ports {
+    unset_case_analysis [get_ports $port]
+}
+
 # Only the repaired nets are routed again, so the margins are those of a
 # route that differs little from the one extracted.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-foreach port $flow_free_ports {
-    set_case_analysis 0 [get_ports $port]
-}
-repair_timing -setup -setup_margin 10 -max_passes 3 -skip_buffer_removal -skip_gate_cloning
-foreach port $flow_free_ports {
-    unset_case_analysis [get_ports $port]
-}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
