@@ -39,21 +39,27 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
-global_route -start_incremental
-
-# Setup is repaired first, by sizing and threshold swaps alone, while
-# every net is timed on its extracted wires. A net that a repair adds has
-# no parasitics until it is routed (EST-0027, wire load models), and on
-# run T14 the slew repair's 48 buffers made the worst paths look met: the
-# setup repair then saw +12.1 ps where the routed result was -77.4 ps.
+# Setup is repaired first, while every net is timed on its extracted
+# wires. A net that a repair adds has no parasitics until it is routed
+# (EST-0027, wire load models): on run T14 the slew repair's 48 buffers
+# made the worst paths look met, and the setup repair saw +12.1 ps where
+# the routed result was -77.4 ps. Threshold swaps come first, since they
+# keep every pin shape and so every wire; sizing follows on what is left.
 foreach port $flow_free_ports {
     set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -setup_margin 10 -max_passes 5 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin 20 -max_passes 5 -sequence vt_swap
+repair_timing -setup -setup_margin 10 -max_passes 3 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
 }
+
+# The global router follows the edits from here on. A net that the setup
+# repair resized before it started is routed again all the same, since
+# every touched net is connected anew. Started before the setup repair,
+# it stopped the slew repair on a resized net (RSZ-0074).
+set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
+global_route -start_incremental
 
 # Only the repaired nets are routed again, so the margins are those of a
 # route that differs little from the one extracted.
@@ -63,6 +69,22 @@ set_case_analysis 0 [get_ports test_mode]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# A cell that only changed its threshold flavour keeps its place and its
+# wires: the flavours differ in their implant layers alone.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location
+    set now [[$inst getMaster] getName]
+    set flavourless {_ASAP7_75t_(R|L|SL)$}
+    if {$now ne $master && [regsub $flavourless $now {}] eq [regsub $flavourless $master {}]} {
+        dict set before $name [list $now $location]
+        incr swapped
+    }
+}
+utl::report "repair: $swapped cells swapped to another threshold flavour in place"
 set changed [place_changed $before]
 utl::report "repair: [llength $changed] cells new or resized"
 
