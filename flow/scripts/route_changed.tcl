@@ -58,6 +58,17 @@ proc hold_wires {touched} {
     return $held
 }
 
+# the routing stage's layers and adjustments, for a route of every net
+proc global_route_afresh {report} {
+    global signal_top_layer
+    set_routing_layers -signal M2-M8 -clock M4-$signal_top_layer
+    set_global_routing_layer_adjustment M2-M5 0.25
+    set_global_routing_layer_adjustment M6-$signal_top_layer 0.10
+    set_global_routing_layer_adjustment M8 1.0
+    global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report
+    set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
+}
+
 proc route_touched {touched report_prefix} {
     # A net whose only change is a moved port pin is not seen by the
     # global router, so one of its cell pins is connected again.
@@ -71,6 +82,20 @@ proc route_touched {touched report_prefix} {
     }
     global_route -end_incremental -allow_congestion -congestion_report_file ${report_prefix}_congestion.rpt
     utl::report "[dict size $touched] nets routed again"
+
+    # The incremental global router passes over a net whose guides an
+    # earlier incremental route took away, so then every net is routed
+    # globally afresh, as the routing stage routes them.
+    set unrouted [lmap net [dict values $touched] {expr {[llength [$net getGuides]] ? [continue] : $net}}]
+    if {[llength $unrouted]} {
+        utl::warn FLW 157 "[llength $unrouted] nets have no incremental global route; every net is routed globally again"
+        foreach net $unrouted {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route_afresh ${report_prefix}_congestion_afresh.rpt
+    }
     foreach net [dict values $touched] {
         if {![llength [$net getGuides]]} {
             utl::error FLW 156 "[$net getName] has no global route after the edits"

@@ -30,8 +30,7 @@ foreach port $flow_free_ports {
 }
 
 # repairs
-# Every placed cell is locked, so that only new and resized cells move,
-# and the global router follows the edits.
+# Every placed cell is locked, so that only new and resized cells move.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -39,25 +38,9 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-# Setup is repaired first, while every net is timed on its extracted
-# wires. A net that a repair adds has no parasitics until it is routed
-# (EST-0027, wire load models): on run T14 the slew repair's 48 buffers
-# made the worst paths look met, and the setup repair saw +12.1 ps where
-# the routed result was -77.4 ps. Threshold swaps come first, since they
-# keep every pin shape and so every wire; sizing follows on what is left.
-foreach port $flow_free_ports {
-    set_case_analysis 0 [get_ports $port]
-}
-repair_timing -setup -setup_margin 20 -max_passes 5 -sequence vt_swap
-repair_timing -setup -setup_margin 10 -max_passes 3 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-foreach port $flow_free_ports {
-    unset_case_analysis [get_ports $port]
-}
 
-# The global router follows the edits from here on. A net that the setup
-# repair resized before it started is routed again all the same, since
-# every touched net is connected anew. Started before the setup repair,
-# it stopped the slew repair on a resized net (RSZ-0074).
+# The global router follows the edits from here on. Started after the
+# first repair instead, it crashed on the first threshold swap.
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 global_route -start_incremental
 
@@ -66,6 +49,19 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
+
+# Setup is repaired by threshold swaps alone, which keep every pin shape
+# and so every wire and its extracted parasitics. A resized cell's nets
+# are routed again around the held wires, and on run T14 such detours
+# took back what sizing had gained (OR3x1 to OR3x2 on the worst path,
+# -72.6 ps before the repair and -77.4 ps after it).
+foreach port $flow_free_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -setup_margin 20 -max_passes 5 -sequence vt_swap
+foreach port $flow_free_ports {
+    unset_case_analysis [get_ports $port]
+}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -38,17 +38,12 @@ if {[dict size $touched]} {
     foreach net [dict values $touched] {
         odb::dbWire_destroy [$net getWire]
     }
-    set_routing_layers -signal M2-M8 -clock M4-$signal_top_layer
-    set_global_routing_layer_adjustment M2-M5 0.25
-    set_global_routing_layer_adjustment M6-$signal_top_layer 0.10
-    set_global_routing_layer_adjustment M8 1.0
-    global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build_dir/5_4_congestion.rpt
+    global_route_afresh $build_dir/5_4_congestion.rpt
     foreach net [dict values $touched] {
         if {![llength [$net getGuides]]} {
             utl::error FLW 161 "[$net getName] has no global route"
         }
     }
-    set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
     detail_route_touched $touched $build_dir/5_4_clean
 }
 save_stage 5_4_clean
