@@ -21,9 +21,10 @@ partitions, macros and power grid are those of the base. What the ports
 do is given in the interface document (Interface of the Ethernet PDU
 session bridge), and clocks, modes and resets in the specification
 (Ethernet PDU session bridge specification). Neither revision is signed
-off. The base views below were written from the routed top of run T13
-and the ECO's from run E2 of the ECO stage (run H1), and ``signoff`` has
-judged neither yet (see Open items).
+off. These notes go with release 1.0, whose base views were written from
+the routed top of run T15 and whose ECO views from run E3 of the ECO
+stage on it (run H2). ``signoff`` has judged T15 in part (S30, see Open
+items).
 
 Hand-off files
 --------------
@@ -88,14 +89,14 @@ chip routes over the block only on M8 and above, reaches the signal pins
 from outside the die edge and feeds the M7 straps from M8.
 
 The insertion delay of ``clk`` in the models, from the ``clk`` pin to the
-block's registers, on the rising edge (run H1 on T13):
+block's registers, on the rising edge (run H2 on T15):
 
 =========  ========  ========
 corner     earliest  latest
 =========  ========  ========
-SS         282.1 ps  602.4 ps
-TT         233.2 ps  457.2 ps
-FF         193.5 ps  378.2 ps
+SS         327.9 ps  548.0 ps
+TT         263.8 ps  426.5 ps
+FF         140.2 ps  375.2 ps
 =========  ========  ========
 
 The kit has one set of extraction rules, so the top's SPEF is one
@@ -125,24 +126,22 @@ Pins
 ----
 
 The pins of the base revision, read by ``flow/scripts/top_pins.tcl`` from
-the final database of run T13 (``make pin-tables``). Positions are along
+the final database of run T15 (``make pin-tables``). Positions are along
 the edge from the south-west corner of the die, y on the west and east
 edges and x on the north and south edges. ``first`` is bit 0 of a bus and
 ``last`` its highest bit, and the pitch is the mean distance between bits.
 The single-bit ports of a group stand between bit 0 and bit 1 of its
 buses, so a bus's pitch is not uniform. The supply rows give the x of the
 first and last strap. ``NAME_pins.csv`` has every pin. The floorplan
-settings have since put the test pins on the south edge in a new order
-(``scan_in``, ``scan_out``, ``scan_en``, then ``test_mode`` nearest the
-clock pins), so a top built now differs from T13 there, and
-``make pin-tables`` writes both tables again.
+settings put the test pins on the south edge in the order ``scan_in``,
+``scan_out``, ``scan_en``, then ``test_mode`` nearest the clock pins.
 
 .. include:: pins_base.rst
 
 The ECO revision moves ``egr_valid``, ``egr_ready`` and ``egr_data`` to
 the east half of the south edge, on M5, clear of ``clk`` and the resets,
 and keeps every other pin. Its pins, read the same way from the ECO
-stage's database of run E2, which ``signoff`` has not judged, follow.
+stage's database of run E3, follow.
 There ``egr_data`` runs from bit 0 at the east end to bit 63 at the west
 end, between ``egr_valid`` and ``egr_ready``.
 
@@ -221,39 +220,38 @@ Scan
 Every flop is a scan flop. In ``shift``, ``test_mode`` and ``scan_en`` are
 high, every clock gate is held open, and all flops shift on ``clk`` at
 100 MHz. Only ``func`` and ``shift`` are timed modes. The 16 chains each
-start in a partition, continue through a slice of the top's flops and end
-on their ``scan_out`` port, with a lockup latch (``DLLx1``) where a chain
-leaves a partition or changes clock branch. The kit's scan flop has only an
-inverted output, so a chain whose count of inversions is odd returns its
-data inverted. The chains as traced by ``tb/scan/scan_chains.py`` on the
-final netlists of T13, R10 and R5:
+start on a top flop beside their first partition, run through the
+partition, continue through a slice of the top's flops and end on their
+``scan_out`` port, with a lockup latch (``DLLx1``) where a chain enters or
+leaves a partition or changes clock branch. The kit's scan flop has only
+an inverted output, so a chain whose count of inversions is odd returns
+its data inverted. The chains as traced by ``make check-scan`` on the
+final netlists of T15, R10 and R11:
 
 =====  ========================  =====  =======  ========
 chain  partitions                flops  lockup   inverted
                                         latches
 =====  ========================  =====  =======  ========
-0      ``u_bank0``               1,345  4        yes
-1      ``u_bank0``               1,346  4        no
-2      ``u_bank0``               1,346  4        no
-3      ``u_bank0``               1,345  4        yes
-4      ``u_bank1``               1,344  4        no
-5      ``u_bank1``               1,346  4        no
-6      ``u_bank1``               1,345  4        yes
-7      ``u_bank1``               1,345  4        yes
-8      ``u_bank2``               1,344  3        no
-9      ``u_bank2``               1,345  3        yes
-10     ``u_bank2``               1,345  3        yes
-11     ``u_bank2``               1,346  3        no
-12     ``u_bank3``, ``u_repl``   1,346  2        no
-13     ``u_bank3``, ``u_repl``   1,346  2        no
-14     ``u_bank3``, ``u_repl``   1,346  2        no
-15     ``u_bank3``, ``u_repl``   1,346  2        no
+0      ``u_bank0``               1,345  5        yes
+1      ``u_bank0``               1,346  5        no
+2      ``u_bank0``               1,346  5        no
+3      ``u_bank0``               1,345  5        yes
+4      ``u_bank1``               1,343  5        yes
+5      ``u_bank1``               1,344  5        no
+6      ``u_bank1``               1,346  5        no
+7      ``u_bank1``               1,347  5        yes
+8      ``u_bank2``               1,344  4        no
+9      ``u_bank2``               1,345  4        yes
+10     ``u_bank2``               1,343  4        yes
+11     ``u_bank2``               1,344  4        no
+12     ``u_bank3``, ``u_repl``   1,347  3        yes
+13     ``u_bank3``, ``u_repl``   1,347  3        yes
+14     ``u_bank3``, ``u_repl``   1,347  3        yes
+15     ``u_bank3``, ``u_repl``   1,347  3        yes
 =====  ========================  =====  =======  ========
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The shift
-simulation through every chain (``make check-scan``) last ran on T11's
-netlists, whose chains had the same lengths and inversions. It has not run
-on T13.
+simulation (``make check-scan``) passes on every chain of these netlists.
 
 Supply
 ------
@@ -282,7 +280,7 @@ level              limit    drop, worst rail                    run
                                                                 R5
 =================  =======  ==================================  ======
 
-The drop of T13 has not been analysed.
+The drop of T15 has not been analysed.
 
 Open items
 ----------
@@ -291,20 +289,16 @@ The block is not signed off. What is open is listed in ``signoff/pending``
 with its figure, and the README's table gives each target against its
 measured result. For integration:
 
-- T13, the top of these views, has not been judged by ``signoff``. Its final
-  stage read setup -37.7 ps and hold +14.6 ps at SS on its own extraction.
-  The pending rows on slack, slew, port skew, clock tree, flat timing and
-  routing were measured on T11.
-- The partition models of R10 and R5, on which T13 was built and which
-  its hand-off models and its ``signoff`` timing use, were written before
-  the views read their SPEF back, so their arcs leave out the wires inside
-  the partition. With their SPEF read back at SS, the bank's clock
-  insertion (R10) is 120.1 to 161.0 ps against 77.8 to 94.0 ps in its
-  model, the replication partition's (R5) 91.5 to 142.6 ps against 66.9 to
-  86.3 ps, and the worst slack of the replication partition's
-  ``rep_session`` outputs falls by 71.8 ps. The partitions' files in
-  ``build/handoff`` are these models until they are written again.
-- The ECO revision's pin table is read from run E2 of the ECO stage, whose
-  GDS had not been merged and whose views are recorded in run H1.
+- T15, the base of these views, misses setup by 66.0 ps at SS in
+  ``func`` on 17 endpoints, hold in ``shift`` by up to 6.0 ps (``scan_en``
+  to SE pins), the slew limit on 6 pins and the skew target (158.9 ps
+  against 100 ps), and fails the equiv and rtl checks on the banks' scan
+  inputs, which the chain stitching feeds from top flops (S30). Its
+  routing, DRC, LVS, grid and drop checks have not been run.
+- The ECO revision E3 keeps those misses, and its route left 3 shorts on
+  M2 beside the egress buffers. ``signoff`` has judged only its frozen
+  items.
+- Every model's timing inside the block rests on the typical-only SRAM
+  views and is an estimate.
 - The register-domain ports have arcs against ``clk`` in the top's
   models, not against ``reg_clk`` (see Views and corners).

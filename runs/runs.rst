@@ -113,6 +113,13 @@ T14  ebr_top     5b56231     clock tree   -139.0  -6.5   +8.9   n/a       n/a  4
 T14  ebr_top     5b56231     global rte   0.0     0      +10.0  0         n/a  40,832        6,683
 E1   ebr_top     see record  eco route    n/a     n/a    n/a    n/a       n/a  see record    n/a
 E2   ebr_top     89375de     eco final    -37.6   -0.2   -16.6  n/a       0    see record    n/a
+T14  ebr_top     5b56231     routed       n/a     n/a    n/a    0         0    40,832        6,683
+T14  ebr_top     40ff569     repair       -77.3   -3.8   -24.9  n/a       11   see record    n/a
+T14  ebr_top     f73abf4     clean-up     n/a     n/a    n/a    n/a       0    see record    n/a
+T14  ebr_top     f73abf4     final        -77.5   -4.3   +5.2   n/a       n/a  see record    n/a
+T15  ebr_top     cb3239a     repair       -77.3   -3.8   -24.9  n/a       10   see record    n/a
+T15  ebr_top     cb3239a     clean-up     n/a     n/a    n/a    n/a       0    see record    n/a
+T15  ebr_top     cb3239a     final        -66.0   -0.5   +4.8   n/a       n/a  see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -185,7 +192,13 @@ moved beside their gates, the divider flop included
 (``runs/top_signoff_fifth.rst``). E1 and E2 are the ECO revision's stage
 on T13's routed database; E1, a working copy, was killed in its detailed
 route, and E2's hold is the worse of the slow and fast corners on the
-flow's extraction (``runs/eco_first.rst``).
+flow's extraction (``runs/eco_first.rst``). T14's routed row is its
+detailed route from the global route above; its repair rows give the
+slack that the repair stage read on the extracted route before its
+repairs, and the shorts that its route left, and its final row is the
+final stage's report after the clean-up stage. T15 is T14's detailed
+route with the repair stage of cb3239a, which repairs setup by threshold
+swaps alone (``runs/top_repair_first.rst``).
 
 Sign-off runs
 -------------
@@ -245,6 +258,10 @@ S27  ebr_top     FAIL (slack, clocks,          ECO revision E2; the base's paths
                                                pass
 S28  ebr_top     stopped, no verdict           ECO revision E2, lvs, at 27.9 GB after 40
                                                minutes
+S29  ebr_top     FAIL (levels, goals), open    T14, timing parts: setup -77.5 ps (func, SS),
+                 (slack, clocks, electrical)   shift hold -5.5 ps, 6 slew pins, port skew
+                                               66.5 ps, clock slew 81.0 ps; levels and goals
+                                               not judgeable in that run
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs
@@ -310,3 +327,11 @@ Records
 - ``handoff_first.rst``: the hand-off views of T13 (H1), the models'
   missing wire parasitics, and the via resistance that the extraction
   leaves out.
+- ``repl_outline.rst``: the replication partition on a 2:1 die (R11, S23).
+- ``top_overflow.rst``: the cause of the top's M7 overflow and the global
+  route without it (G1 to G7).
+- ``top_signoff_fifth.rst``: T13 at sign-off (S24), the views written on
+  estimated wires, and T14's tree and global route.
+- ``eco_first.rst``: the ECO revision's stage on T13 (E1, E2, S25 to S28).
+- ``top_repair_first.rst``: T14 routed, the top's repair and clean-up
+  stages, T15 with threshold swaps alone, and T14's sign-off (S29).
