@@ -120,6 +120,7 @@ T14  ebr_top     f73abf4     final        -77.5   -4.3   +5.2   n/a       n/a  s
 T15  ebr_top     cb3239a     repair       -77.3   -3.8   -24.9  n/a       10   see record    n/a
 T15  ebr_top     cb3239a     clean-up     n/a     n/a    n/a    n/a       0    see record    n/a
 T15  ebr_top     cb3239a     final        -66.0   -0.5   +4.8   n/a       n/a  see record    n/a
+E3   ebr_top     cb3239a     eco final    -63.2   -0.4   -0.7   n/a       3    see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -198,7 +199,9 @@ slack that the repair stage read on the extracted route before its
 repairs, and the shorts that its route left, and its final row is the
 final stage's report after the clean-up stage. T15 is T14's detailed
 route with the repair stage of cb3239a, which repairs setup by threshold
-swaps alone (``runs/top_repair_first.rst``).
+swaps alone (``runs/top_repair_first.rst``). E3 is the ECO stage of
+cb3239a on T15; its hold is the worse of the slow and fast corners on the
+flow's extraction, and its DRC count the shorts that its route left.
 
 Sign-off runs
 -------------
@@ -262,6 +265,12 @@ S29  ebr_top     FAIL (levels, goals), open    T14, timing parts: setup -77.5 ps
                  (slack, clocks, electrical)   shift hold -5.5 ps, 6 slew pins, port skew
                                                66.5 ps, clock slew 81.0 ps; levels and goals
                                                not judgeable in that run
+S30  ebr_top     FAIL (equiv, rtl), open       T15, two parts: setup -66.0 ps (func, SS),
+                 (slack, clocks, electrical)   shift hold -6.0 ps, 6 slew pins, port skew
+                                               67.3 ps, clock slew 81.0 ps;
+                                               bank scan inputs differ from the RTL
+S31  ebr_top     PARTIAL, frozen passes        ECO revision E3 on T15; 110 added, 264
+                                               resized, 31 moved (405 of 1,500)
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs
@@ -334,4 +343,6 @@ Records
   estimated wires, and T14's tree and global route.
 - ``eco_first.rst``: the ECO revision's stage on T13 (E1, E2, S25 to S28).
 - ``top_repair_first.rst``: T14 routed, the top's repair and clean-up
-  stages, T15 with threshold swaps alone, and T14's sign-off (S29).
+  stages, T15 with threshold swaps alone, the sign-off of T14 and T15
+  (S29, S30), own checks on T15, the ECO revision on it (E3, S31) and the
+  hand-off views of both (H2).
