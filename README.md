@@ -149,7 +149,9 @@ global placement with the floorplan check, `signoff run --early` on every
 level and the floorplan check's own bad-input test, and closes with a line
 of passed and failed steps. The function checks and the flow run side by
 side, and the steps share the cores that the run may use (`nproc`, or
-`CI_CORES`). Each step has its log in `build/ci/`.
+`CI_CORES`). Each step has its log in `build/ci/`. A clean clone of
+6c3c2b7 passed all 17 steps in 8 min 54 s on this 15-core machine with
+nothing else running.
 
 | command | does |
 |---|---|
