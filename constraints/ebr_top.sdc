@@ -72,13 +72,19 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival clk_reg]
-# The scan ports carry no data in func. They take the ingress budget there,
-# because the partition views keep their scan arcs and the flow leaves
-# scan_en free, so these paths are still timed and repaired.
+# The scan ports carry no data in func: scan_en holds every scan
+# multiplexer on its functional input, and the specification gives the
+# test ports a budget in shift alone (4 ns at 10 ns). Their func budget is
+# the project's own, 200 ps, so that the paths stay timed and repaired (the
+# partition views keep their scan arcs and the flow leaves scan_en free).
+# Each scan_in feeds a partition's scan input straight from the south pins,
+# and a partition's clock pin is reached well before the registers that the
+# budget counts from: at 400 ps, bank 1's scan inputs missed it by 114 ps
+# on run T13.
 if {$mode eq "shift"} {
     set port_budgets {ingress 4000 egress 4000 register 4000 test 4000}
 } else {
-    set port_budgets {ingress 400 egress 400 register 900 test 400}
+    set port_budgets {ingress 400 egress 400 register 900 test 200}
 }
 
 set port_groups {

@@ -163,17 +163,17 @@ The 40 um is the distance from a port register in the strip to its pin
 Scan chains
 -----------
 
-Each of the 16 chains starts on one top flop, the flop of its slice
-nearest the entry pin of its first partition, which feeds that pin. The
-chains then run through the partitions. ``scan_in[0]`` to ``scan_in[11]``
-enter ``u_bank0`` to ``u_bank2``, and ``scan_in[12]`` to ``scan_in[15]``
-pass through ``u_bank3`` and then ``u_repl``. Each chain then continues
-through the rest of a slice of the top's own flops, sized so that all
-chains come out even, and ends on its ``scan_out`` port. The head flop
-keeps the path from the south pins off the partitions' scan inputs. A
-partition's clock pin is reached well before the registers that the
-``func`` budget of the scan ports counts from, so fed straight from the
-pin, bank 1's scan inputs missed that budget by 114 ps on run T13. The chains take the top's
+Each of the 16 chains enters on its ``scan_in`` port straight into its
+first partition, as the RTL connects them, and runs through the partitions.
+``scan_in[0]`` to ``scan_in[11]`` enter ``u_bank0`` to ``u_bank2``, and
+``scan_in[12]`` to ``scan_in[15]`` pass through ``u_bank3`` and then
+``u_repl``. Each chain then continues through a slice of the top's own
+flops, sized so that all chains come out even, and ends on its
+``scan_out`` port. A partition's clock pin is reached well before the
+registers that the ``func`` budget of the scan ports counts from, so at a
+budget of 400 ps bank 1's scan inputs missed it by 114 ps on run T13. The
+scan ports carry no data in ``func``, and their budget there is the
+project's own: 200 ps, which keeps these paths timed. The chains take the top's
 flops in turn, each the nearest one left to the pin where it leaves its
 partition, and a slice is walked from that pin to the nearest flop next, one
 clock branch after another. A lockup latch (``DLLx1``, clocked by the

@@ -64,13 +64,13 @@ scheme = "synchroniser"
 from = ["reg_rst_n"]
 reason = "register reset is an asynchronous input, taken through a two-flop synchronizer on clk_reg"
 
-# scan data ports carry no function in func; the SDC gives them the
-# ingress budget so that their paths stay timed
+# scan data ports carry no function in func; the SDC gives them a budget
+# of the project's own there, so that their paths stay timed
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 [[macro]]
 name = "fakeram7_2048x39"

@@ -69,10 +69,15 @@ reread_constraints
 # repairs removed 11 and 6, and scan_in[6]'s net into bank 1 came out
 # driven by one BUFx24 across 87 fF, with a slew of 1,636 ps at the bank's
 # pin and a setup miss of 268.6 ps on this estimate.
+# The repairs keep 30 ps of setup margin on this estimate: on run T14 the
+# worst path read 0.0 ps here and -77.5 ps on the routed and repaired
+# wires, and on T15 -66.0 ps, through two hold delay cells (259 ps) that
+# the hold repair below had put on a path with no setup slack left.
+set setup_margin 30
 foreach port $flow_free_ports {
     set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -max_passes 3 -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -max_passes 3 -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal
 foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
 }
@@ -89,7 +94,9 @@ foreach port $flow_free_ports {
 # and 20 ps 3,826, unfinished after one hour; 10 ps (328 endpoints) took
 # minutes.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# The hold repair keeps the same setup margin, so that a hold miss on a
+# path without it is left to the repair stage on extracted wires.
+repair_timing -hold -hold_margin 10 -setup_margin $setup_margin -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_timing.rpt
@@ -107,7 +114,7 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 foreach port $flow_free_ports {
     set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -max_passes 3 -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -max_passes 3 -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal
 foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
 }

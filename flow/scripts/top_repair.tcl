@@ -62,9 +62,17 @@ repair_timing -setup -setup_margin 20 -max_passes 5 -sequence vt_swap
 foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
 }
+# The scan enable's hold paths read worse at sign-off than on this
+# extraction: on run T15 the final stage read every hold path at +4.8 ps or
+# more, where sign-off found scan_en to SE pins at -6.0 ps in shift (run
+# S30) and the own flat timing at -26.9 ps. Its minimum budget is lowered
+# by 20 ps for this hold repair alone. In func scan_en is held at 0 at
+# sign-off, and in shift its paths have 10 ns for setup.
+set_input_delay {*}$::core -min -20 [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set_input_delay {*}$::core -min 0 [get_ports scan_en]
 
 # A cell that only changed its threshold flavour keeps its place and its
 # wires: the flavours differ in their implant layers alone.

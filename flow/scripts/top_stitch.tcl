@@ -7,6 +7,12 @@
 # from that pin to the nearest flop next, one clock branch after another. A
 # lockup latch on the launching clock stands wherever the chain changes
 # branch.
+# Each scan port feeds its first partition's scan input, as the RTL
+# connects them, so that the equivalence checks find the partitions'
+# inputs unchanged. Run T15 started each chain on a top flop through a
+# lockup latch instead, and sign-off (run S30) found 16 partition inputs
+# differing from the RTL. The wire from the south pins to those inputs is
+# timed in func against the scan ports' budget in the constraints.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,7 +54,6 @@ set tails {}
 set lengths {}
 set launch_clocks {}
 set exits {}
-set heads {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tail [$port getNet]
@@ -57,7 +62,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set launch NULL
     set exit [lrange [$port getFirstPinLocation] 1 2]
     set detour {}
-    set head {}
     while {$net ne "NULL"} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -95,11 +99,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set exit [lrange [$driver getAvgXY] 1 2]
             set tail $net
         }
-        set head [$inst findITerm "scan_in\[$stripe\]"]
-        set net [$head getNet]
+        set net [[$inst findITerm "scan_in\[$stripe\]"] getNet]
     }
     lappend tails $tail
-    lappend heads $head
     lappend lengths $length
     lappend launch_clocks $launch
     lappend exits $exit
@@ -215,47 +217,6 @@ while {$left > 0} {
     }
 }
 
-# chain heads
-# The scan port feeds the top flop nearest the entry pin of the chain's
-# first partition, and that flop the partition, through a lockup latch.
-# Fed straight from the south edge, bank 1's entry pins missed the func
-# budget by 114 ps on run T13, because a partition's clock pin is reached
-# well before the registers that the port budgets count from. The latch
-# opens half a cycle after the head flop, so the head flop is taken from
-# any slice, the nearest to the pin, and its chain gives it up.
-set head_units {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set head [lindex $heads $chain]
-    set best {}
-    if {$head ne ""} {
-        set pin [lrange [$head getAvgXY] 1 2]
-        set best_distance 0
-        for {set other 0} {$other < $scan_chains} {incr other} {
-            set index 0
-            foreach unit [lindex $slices $other] {
-                if {[lindex $unit 4] eq ""} {
-                    set gap [distance $unit $pin]
-                    if {![llength $best] || $gap < $best_distance} {
-                        set best [list $other $index]
-                        set best_distance $gap
-                    }
-                }
-                incr index
-            }
-        }
-    }
-    if {![llength $best]} {
-        lappend head_units {}
-        continue
-    }
-    lassign $best other index
-    set slice [lindex $slices $other]
-    lappend head_units [lindex $slice $index]
-    lset slices $other [lreplace $slice $index $index]
-    lset counts $other [expr {[lindex $counts $other] - 1}]
-    lset counts $chain [expr {[lindex $counts $chain] + 1}]
-}
-
 # walk of a slice
 # nearest flop next, the branch nearest the current point first
 proc walk {slice start} {
@@ -316,29 +277,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {[llength $slice]} {
         set order [walk [lreplace $slice $last $last] [lindex $exits $chain]]
         lappend order [lindex $slice $last]
-    }
-
-    set head_unit [lindex $head_units $chain]
-    if {$head_unit ne ""} {
-        set head [lindex $heads $chain]
-        set flop [lindex $head_unit 3]
-        set entry [$head getNet]
-        $head disconnect
-        [$flop findITerm SI] connect $entry
-        set head_net [net_of [$flop findITerm QN] "[$flop getName]_scan"]
-        set partition_clock [[[$head getInst] findITerm clk] getNet]
-        if {[[$flop findITerm CLK] getNet] ne $partition_clock} {
-            lassign [lrange $head_unit 1 2] x y
-            set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
-            [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
-            [$latch findITerm D] connect $head_net
-            set head_net [net_of [$latch findITerm Q] "scan_lockup_${chain}_${latches}_q"]
-            $latch setLocation [expr {$x - $x % round(0.054 * $dbu)}] [expr {$y - $y % round(0.27 * $dbu)}]
-            $latch setPlacementStatus PLACED
-            incr latches
-        }
-        $head connect $head_net
-        utl::report "scan chain $chain: [$flop getName] feeds [[$head getInst] getName]/[[$head getMTerm] getName]"
     }
 
     set previous [lindex $tails $chain]
