@@ -89,19 +89,28 @@ proc route_touched {touched report_prefix} {
     set unrouted [lmap net [dict values $touched] {expr {[llength [$net getGuides]] ? [continue] : $net}}]
     if {[llength $unrouted]} {
         utl::warn FLW 157 "[llength $unrouted] nets have no incremental global route; every net is routed globally again"
-        foreach net $unrouted {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route_afresh ${report_prefix}_congestion_afresh.rpt
+        route_afresh $unrouted ${report_prefix}_congestion_afresh.rpt
     }
-    foreach net [dict values $touched] {
-        if {![llength [$net getGuides]]} {
-            utl::error FLW 156 "[$net getName] has no global route after the edits"
-        }
-    }
+    require_guides [dict values $touched] 156 "after the edits"
     detail_route_touched $touched $report_prefix
+}
+
+# The nets lose their wires, and every net is routed globally afresh.
+proc route_afresh {nets report} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route_afresh $report
+}
+
+proc require_guides {nets code when} {
+    foreach net $nets {
+        if {![llength [$net getGuides]]} {
+            utl::error FLW $code "[$net getName] has no global route $when"
+        }
+    }
 }
 
 proc detail_route_touched {touched report_prefix} {
@@ -136,4 +145,43 @@ proc detail_route_touched {touched report_prefix} {
     if {![design_is_routed]} {
         utl::error FLW 153 "nets are left unrouted after the edits"
     }
+}
+
+# nets on the markers of a detailed route
+# An incremental route routes its nets around wires that it may not move,
+# and leaves a short where a held wire is in the way (run T14's repair
+# stage: 11 on M2; the ECO revision E3: 3). Both nets of each marker lose
+# their wires and are routed again, now with every other wire held. The
+# incremental global router would route none of them again, since the
+# earlier route took the held nets' guides, so every net is routed
+# globally afresh, of which only the markers' nets keep their guides.
+proc route_markers {drc_report report_prefix} {
+    set block [ord::get_db_block]
+    set touched {}
+    set in [open $drc_report]
+    foreach line [split [read $in] \n] {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources]] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                utl::error FLW 160 "marker net $name is not in the database"
+            }
+            if {[$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    close $in
+    utl::report "[dict size $touched] nets on the markers of $drc_report"
+    if {![dict size $touched]} {
+        return 0
+    }
+    route_afresh [dict values $touched] ${report_prefix}_congestion.rpt
+    require_guides [dict values $touched] 161 "after its wires were destroyed"
+    detail_route_touched $touched $report_prefix
+    return [dict size $touched]
 }

@@ -90,6 +90,26 @@ foreach inst [$block getInsts] {
 }
 utl::report "repair: $swapped cells swapped to another threshold flavour in place"
 set changed [place_changed $before]
+
+# slew on the new nets
+# The hold buffers' nets are not in the extraction, and the resizer reads
+# them without wires (EST-0027). On run T15 a hold buffer drove three
+# gate clones at 408 ps of slew at sign-off (S30, 6 pins over 320 ps).
+# Slew and capacitance are repaired once more on placement estimates, with
+# every cell locked again but the new and resized ones. Tried on T15's
+# detailed route, the estimates put 13 pins over the limit, 12 of them
+# on one hold buffer's net to SE pins (338 ps), and the repair, with its
+# margin, added 24 buffers on 23 nets.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+set changed [place_changed $before]
 utl::report "repair: [llength $changed] cells new or resized"
 
 # routing of the repaired nets
