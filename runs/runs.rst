@@ -121,6 +121,9 @@ T15  ebr_top     cb3239a     repair       -77.3   -3.8   -24.9  n/a       10   s
 T15  ebr_top     cb3239a     clean-up     n/a     n/a    n/a    n/a       0    see record    n/a
 T15  ebr_top     cb3239a     final        -66.0   -0.5   +4.8   n/a       n/a  see record    n/a
 E3   ebr_top     cb3239a     eco final    -63.2   -0.4   -0.7   n/a       3    see record    n/a
+T16  ebr_top     3042466     placement    -86.3   -0.7   n/a    n/a       n/a  36,608        6,155
+T16  ebr_top     ab62051     clock tree   -182.0  -8.7   +8.8   n/a       n/a  40,386        6,598
+T16  ebr_top     ab62051     global rte   +20.0   0      +3.1   0         n/a  40,966        6,697
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -202,6 +205,11 @@ route with the repair stage of cb3239a, which repairs setup by threshold
 swaps alone (``runs/top_repair_first.rst``). E3 is the ECO stage of
 cb3239a on T15; its hold is the worse of the slow and fast corners on the
 flow's extraction, and its DRC count the shorts that its route left.
+T16 is the top from its netlist, built by ``make top-final`` on the views
+of R10 and R11 with the scan chains entering the partitions from the scan
+ports again; its stages from the clock tree on ran at ab62051, which
+changes none of the files that the earlier stages read
+(``runs/top_scan_entry.rst``).
 
 Sign-off runs
 -------------
@@ -271,6 +279,11 @@ S30  ebr_top     FAIL (equiv, rtl), open       T15, two parts: setup -66.0 ps (f
                                                bank scan inputs differ from the RTL
 S31  ebr_top     PARTIAL, frozen passes        ECO revision E3 on T15; 110 added, 264
                                                resized, 31 moved (405 of 1,500)
+S32  ebr_top     FAIL (pending rows only)      probe: T15 with the 16 bank scan inputs
+                                               connected to the scan ports again, ``--only
+                                               rtl,equiv``; every item passes but the rows
+                                               of ``signoff/pending`` under which nothing
+                                               fails
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs
@@ -346,3 +359,7 @@ Records
   stages, T15 with threshold swaps alone, the sign-off of T14 and T15
   (S29, S30), own checks on T15, the ECO revision on it (E3, S31) and the
   hand-off views of both (H2).
+- ``top_scan_entry.rst``: the cause of S30's equiv and rtl failures and
+  the probe that confirmed it (S32), the scan ports' entry into the
+  partitions as in the RTL, the repair stages' margins and new-net slew
+  repair, the clean-up of the ECO route, and T16.
