@@ -170,7 +170,8 @@ egress                 ``egr_ready`` in, ``egr_valid``,      ``clk``      400 ps
                        ``egr_data`` out                                   (ECO 550)
 register               ``s_axil_*`` and ``irq``              ``clk_reg``  900 ps      4 ns
 test                   ``scan_en``, ``scan_in`` in,          ``clk``      400 ps      4 ns
-                       ``scan_out`` out
+                       ``scan_out`` out                                   (200 from
+                                                                          3042466)
 =====================  ====================================  ===========  ==========  ==========
 
 The register budgets count from the mean arrival of the ``clk_reg``
@@ -183,8 +184,10 @@ before the chip's own wire to the master. The chip's timing of the
 AXI4-Lite interface must include that offset: it shortens the time for the
 master's outputs into the block and lengthens it for the block's outputs.
 
-The scan ports carry no data in ``func`` but are timed there with the
-ingress budget, because the partitions' scan paths stay in the models.
+The scan ports carry no data in ``func`` but are timed there, because
+the partitions' scan paths stay in the models: with the ingress budget in
+release 1.0, and with 200 ps from commit 3042466 on, whose scan ports feed
+the partitions' scan inputs straight from the south edge.
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees
 10 fF. ``test_mode`` is held at 0 in ``func`` and at 1 in ``shift``, and
 ``scan_en`` at 0 in ``func``. ``clk`` runs at 1.0 GHz in ``func`` and at
@@ -298,6 +301,10 @@ measured result. For integration:
 - The ECO revision E3 keeps those misses, and its route left 3 shorts on
   M2 beside the egress buffers. ``signoff`` has judged only its frozen
   items.
+- From commit 3042466 on, each chain enters its first partition straight
+  from its ``scan_in`` port, as the RTL connects them, and the chain table
+  above changes accordingly (no lockup latch at a chain's head); T16 is
+  built so, and has not been handed off.
 - Every model's timing inside the block rests on the typical-only SRAM
   views and is an estimate.
 - The register-domain ports have arcs against ``clk`` in the top's

@@ -213,10 +213,6 @@ foreach inst [$block getInsts] {
 # wires. All other wires stay as the base routed them.
 route_touched [touched_nets $changed $moved_nets] $eco_dir/route
 
-# The nets on the route's markers are routed again, with every other wire
-# held (revision E3 on T15 kept 3 shorts on M2 without this pass).
-route_markers $eco_dir/route_drc.rpt $eco_dir/route_clean
-
 # filler and frozen grid
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

@@ -2,7 +2,7 @@
 # The ECO is a stage on the base's routed database, so make still builds the
 # base from the frozen RTL and scripts, and the ECO revision from that.
 eco_dir := $(FLOW_BUILD)/ebr_top_eco
-eco_inputs := eco/ebr_top_eco.tcl eco/ebr_top_eco_timing.tcl eco/port_timing.tcl flow/scripts/route_changed.tcl \
+eco_inputs := eco/ebr_top_eco.tcl eco/ebr_top_eco_clean.tcl eco/ebr_top_eco_timing.tcl eco/port_timing.tcl flow/scripts/route_changed.tcl \
 	constraints/ebr_top_eco.sdc constraints/ebr_top.sdc \
 	flow/ebr_top/settings.tcl flow/scripts/load.tcl flow/scripts/top_load.tcl $(final_partition_views)
 # The detailed route repeats exactly only at one thread count, pinned here.
@@ -26,6 +26,7 @@ endef
 $(eco_dir)/6_final.odb: $(eco_dir)/6_final.sum
 	@mkdir -p $(eco_dir)/logs
 	$(call eco_openroad,eco,eco/ebr_top_eco.tcl)
+	$(call eco_openroad,eco_clean,eco/ebr_top_eco_clean.tcl)
 	$(call eco_openroad,eco_timing,eco/ebr_top_eco_timing.tcl)
 
 $(eco_dir)/6_final.def $(eco_dir)/6_final.v $(eco_dir)/6_final.spef: $(eco_dir)/6_final.odb
