@@ -192,6 +192,10 @@ the route, because the router crashed writing its own over them. After
 the route the fillers are placed again, and the stage stops if the supply
 nets' shapes differ from the base's. The database, DEF and netlist are
 written before extraction. A second session
+(``eco/ebr_top_eco_clean.tcl``) routes the nets on the route's markers
+again with every other wire held, as the top's clean-up stage does; in the
+first session, after its route, the global router gave such a net a guide
+that missed two of its pins (DRT-0218). A third session
 (``eco/ebr_top_eco_timing.tcl``) extracts the routed ECO, writes its SPEF
 and reports its timing, because the repair's false paths remain in the
 first session.
