@@ -124,6 +124,11 @@ E3   ebr_top     cb3239a     eco final    -63.2   -0.4   -0.7   n/a       3    s
 T16  ebr_top     3042466     placement    -86.3   -0.7   n/a    n/a       n/a  36,608        6,155
 T16  ebr_top     ab62051     clock tree   -182.0  -8.7   +8.8   n/a       n/a  40,386        6,598
 T16  ebr_top     ab62051     global rte   +20.0   0      +3.1   0         n/a  40,966        6,697
+T16  ebr_top     ab62051     routed       n/a     n/a    n/a    0         0    40,966        6,697
+T16  ebr_top     ab62051     repair       -35.1   -0.6   -30.5  n/a       20   see record    n/a
+T16  ebr_top     ab62051     clean-up     n/a     n/a    n/a    n/a       1    see record    n/a
+T16  ebr_top     ab62051     final        -78.3   -1.5   -9.0   n/a       n/a  see record    n/a
+E4   ebr_top     9949918     eco final    -76.2   -1.2   -8.9   n/a       0    see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -209,7 +214,12 @@ T16 is the top from its netlist, built by ``make top-final`` on the views
 of R10 and R11 with the scan chains entering the partitions from the scan
 ports again; its stages from the clock tree on ran at ab62051, which
 changes none of the files that the earlier stages read
-(``runs/top_scan_entry.rst``).
+(``runs/top_scan_entry.rst``). Its repair row is the slack that the
+repair stage read before its repairs and the violations that its route
+left; the clean-up left one M3 spacing violation, and the final row is
+the final stage's report at SS (hold at FF). E4 is the ECO stage of
+9949918 on T16, with its marker clean-up in a session of its own; its
+hold is the worse of the slow and fast corners on the flow's extraction.
 
 Sign-off runs
 -------------
@@ -284,6 +294,11 @@ S32  ebr_top     FAIL (pending rows only)      probe: T15 with the 16 bank scan 
                                                rtl,equiv``; every item passes but the rows
                                                of ``signoff/pending`` under which nothing
                                                fails
+S33  ebr_top     FAIL (slack, clocks,          T16 at 1fc12f9, two parts: setup -78.3 ps
+                 electrical, goals)            (func, SS, 55 endpoints), hold -8.9 ps (func
+                                               and shift, FF), 3 slew pins, clock pin slew
+                                               107.3 ps at TT; equiv, rtl and port skew
+                                               pass; goals lack the bench's figures
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

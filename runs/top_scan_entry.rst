@@ -131,3 +131,111 @@ latches where chains leave bank 1 (``scan_lockup_4_19`` to ``_7_31``,
 wire buffers and a delay cell; the own clock-tree script counts lockup
 latches, so T16 is expected to miss the insertion limit there, which T15
 met.
+
+The routed stages of T16 (ab62051, 12 threads):
+
+=============  =======  ========  ========  ========  ==========================
+stage          time     memory    setup     hold      notes
+=============  =======  ========  ========  ========  ==========================
+detailed rte   5,419 s  25.5 GB   n/a       n/a       0 violations; 725,625 um
+                                                      of wire, 503,034 vias
+repair         2,419 s  32.3 GB   -35.1 ps  -30.5 ps  before its repairs (TNS
+                                                      -0.63 ns); 60 slew misses
+                                                      got 64 buffers, 20 cells
+                                                      changed flavour, 470 hold
+                                                      endpoints got 407 buffers,
+                                                      then 21 slew misses on
+                                                      estimates 22 buffers and
+                                                      8 resized cells; 601 cells
+                                                      changed, 1,183 nets routed
+                                                      again, 20 violations left
+clean-up       477 s    10.9 GB   n/a       n/a       31 marker nets; 1 M3
+                                                      spacing violation left
+                                                      (VSS against net21527)
+final          341 s    9.8 GB    -78.3 ps  -8.95 ps  TNS -1.52 ns at SS; hold
+                                                      at FF
+=============  =======  ========  ========  ========  ==========================
+
+Every one of the final stage's 55 setup misses ends at an egress register
+(``u_egress.egr_data`` or ``spare_data``) but two, the relay flops of the
+gates of banks 0 and 1 (-51.3 and -24.5 ps, from the core reset
+synchronizer). The worst path, ``u_reorder.state[11][1]`` to
+``spare_data[44]``, runs through ``hold21316``, an HB4 delay cell of
+177.4 ps at SS that the repair stage added. A probe on the final database
+(both corners, each path read in full) found HB4 cells of the repair
+stage on the worst path of each of the 53 egress misses, and 35 to 77 ps
+of hold slack left on each of them at FF. Why the hold repair accepted
+cells that cost so much setup was not traced in the resizer; the figures
+fit a cost judged at the hold miss's corner (an HB4 gives 73 ps at FF)
+and without the cells' wires. The hold misses (27 endpoints in func at FF, worst
+``u_bank2`` to ``u_counters.scrub_skip_q[2]``, -8.95 ps) were +8.0 ps at
+the end of the repair stage's hold repair, on the extraction of the route
+before the repairs.
+
+Sign-off S33 on T16 (``signoff run`` at 1fc12f9, in two parts side by
+side: the timing checks with 4 jobs, 3,772 s; the rest with 3):
+
+================  ==========================================================
+check             result
+================  ==========================================================
+equiv, rtl        every item passes; they fail only on the pending rows
+                  under which nothing fails, so those rows are removed
+slack             setup -78.3 ps at SS in func (55 endpoints, -1.521 ns);
+                  hold -8.9 ps at FF in func (27 endpoints) and in shift
+                  (46 endpoints; ``scan_en`` to SE pins -7.6 ps at FF,
+                  +2.6 ps at TT)
+electrical        3 pins over the slew limit at SS (``place14640/A``,
+                  378.1 ps), 1 at TT
+clocks            port skew passes; clock pin slew 107.3 ps at TT on
+                  ``u_regs.completion_seen``'s clock pin (2 of 6,821 pins)
+goals             error: the bench's figures come only with the bench
+                  check, which this run left out
+lock, size,       pass
+design,
+structure,
+gatesim,
+crossings,
+placement,
+levels,
+parasitics,
+corners,
+exceptions,
+constrained, sdc
+================  ==========================================================
+
+Not run on T16: the routing, drc, lvs, macros, grid, antenna, power and
+ir checks, and the bench, coverage and mutant checks (which CI runs on
+the RTL).
+
+Own checks on T16: the scan shift passes (16 chains of 1,344 to 1,346
+flops, 52 lockup latches), idle power is 7.32% of full load (passes).
+The clock-tree script fails: ``clk`` insertion 616.6 ps at
+``u_table_engine.tcpl_data[24]`` (limit 600; T15: 587.6), skew 185.3 ps
+over all levels (T15: 158.9), and ``clk_reg`` skew 133.2 ps from
+``u_regs.u_read_response.data[12]`` to the lockup latch
+``scan_lockup_6_27`` (T15: 68.4). T16's tree thus ends later than T15's
+on the routed wires too, as its estimate did.
+
+The ECO revision E4 (ECO stage of 9949918 on T16): its first try stopped
+with DRT-0218 in the clean-up of the route's markers inside the ECO
+session (the second global route gave a marker's net a guide that missed
+two of its pins), after an ECO route that left one M2 short and routed
+719 nets again; 9949918 moved the clean-up into a session of its own.
+The second try: 125 cells added, 317 resized, 54 moved (496 of 1,500),
+ECO route 2,306 s and 17.1 GB, clean-up 346 s with 0 violations left,
+timing session 313 s. On the flow's extraction, at the ECO budgets:
+ingress in +62.0 ps setup and -0.6 ps hold (``u_ingress.in_header[4]``,
+the base's own miss), out +155.7 and +148.4 ps; egress in -2.0 ps setup
+(``spare_data[10]``, on a path through the base's delay cells) and
++34.6 ps hold, out +37.0 and +161.5 ps; the whole revision -76.2 ps
+setup and -8.9 ps hold on the base's paths, and the 3 slew pins of the
+base. signoff was not run on E4.
+
+Weaknesses found on T16:
+
+- the repair stage's hold repair again put delay cells on setup paths
+  (T15: two cells on one path, 259 ps; T16: 53 endpoints);
+- the clean-up left one violation, since ``route_markers`` runs once;
+- lockup latches at bank 1's exits lengthen the tree (645 ps at CTS);
+- the final stage times func only, with ``scan_en`` held, so it never
+  showed the ``scan_en`` hold misses that sign-off found in shift.

@@ -1,9 +1,8 @@
 # post-route timing fix of the top, on the cleaned route
-# The repair stage times the hold buffers that it adds without their wires,
-# and judges their cost to setup by their delay at the corner of the hold
-# miss. On run T16 it put HB4 delay cells on 55 egress paths from the
-# reorder buffer: 73 ps each at FF, 177 ps at SS, so that setup missed by
-# up to 78.3 ps where the same paths still had 35 to 77 ps of hold slack.
+# On run T16 the repair stage's hold repair put HB4 delay cells on the
+# worst paths of 53 egress registers from the reorder buffer: 73 ps each
+# at FF, 177 ps at SS, so that setup missed by up to 78.3 ps where the
+# same cells still had 35 to 77 ps of hold slack.
 # Routing the repaired nets also left 27 hold misses in func (-8.95 ps at
 # FF) and scan_en to SE pins missed hold in shift at sign-off (-7.6 ps),
 # which the final stage does not time, since it holds scan_en at 0.
@@ -188,11 +187,12 @@ dict for {net_name loads} $by_net {
     set x [expr {$x / [llength $loads] / $dbu}]
     set y [expr {$y / [llength $loads] / $dbu}]
     set hold_before [tcl::mathfunc::min {*}[lmap name $loads {pin_slack $name min}]]
-    set buffer fix_hold_$count
-    insert_buffer -buffer_cell [lindex $delay_cells 0]_ASAP7_75t_$flavour -load_pins [get_pins $loads] \
-        -location [list $x $y] -buffer_name $buffer -net_name fix_hold_net_$count
+    # insert_buffer appends a number to the names that it is given
+    set inst [insert_buffer -buffer_cell [lindex $delay_cells 0]_ASAP7_75t_$flavour \
+        -load_pins [get_pins $loads] -location [list $x $y] -buffer_name fix_hold_$count \
+        -net_name fix_hold_net_$count]
     incr count
-    set inst [get_cells $buffer]
+    set buffer [get_full_name $inst]
     set best {}
     set best_hold $hold_before
     set chosen {}
