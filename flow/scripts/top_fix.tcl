@@ -157,7 +157,15 @@ repair_timing -setup -setup_margin $setup_margin -max_passes 5 -sequence vt_swap
 # both corners while setup at those pins keeps its own. Where no size does
 # both, the cell that helps hold most within setup's margin stays, and none
 # when none helps.
+# The own flat timing counts the port budgets from the mean clock arrival
+# over the registers of every level, which on T16 came 30 ps earlier at FF
+# than the top's own mean that sign-off and this stage count from: it read
+# hold from ing_data to u_ingress.in_header at -30.6 ps and from scan_en
+# to SE pins at -37.5 ps; the final stage read the first at -0.6 ps. The inputs'
+# minimum budgets are lowered by 35 ps for this fix alone.
 timing_mode free
+set early_inputs [get_ports {ing_valid ing_data[*] egr_ready scan_en scan_in[*]}]
+set_input_delay {*}$::core -min -35 $early_inputs
 set misses {}
 foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin] {
     lappend misses [get_full_name [get_property $path endpoint]]
@@ -224,6 +232,7 @@ dict for {net_name loads} $by_net {
     utl::report "fix: $net_name ([llength $loads] pins) gets $buffer $chosen, hold [format %.1f $hold_before] to [format %.1f $hold] ps"
 }
 utl::report "fix: [expr {[dict size $by_net] - [llength $left]}] nets got a delay cell, [llength $left] left"
+set_input_delay {*}$::core -min 0 $early_inputs
 
 report_state "after the fix, before routing"
 
