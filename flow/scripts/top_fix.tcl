@@ -180,8 +180,20 @@ foreach name $misses {
     }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    dict lappend by_net [$net getName] $name
+    lassign [$iterm getAvgXY] - px py
+    dict lappend by_net [$net getName] [list $name $px $py]
 }
+# A delay cell drives weakly, so a net's misses are taken four at a time,
+# in order of place along the row: the scan enable's nets reach up to 30
+# SE pins.
+set groups {}
+dict for {net_name entries} $by_net {
+    set entries [lsort -real -index 2 [lsort -real -index 1 $entries]]
+    for {set i 0} {$i < [llength $entries]} {incr i 4} {
+        dict set groups "$net_name #[expr {$i / 4}]" [lmap entry [lrange $entries $i [expr {$i + 3}]] {lindex $entry 0}]
+    }
+}
+set by_net $groups
 set count 0
 set left {}
 dict for {net_name loads} $by_net {
