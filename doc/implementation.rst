@@ -134,6 +134,28 @@ six threads, and writes its database before its closing extraction,
 which drops the detailed router's patches. The script serves any level: ``ECO_FROM`` and
 ``ECO_STAGE`` name the stages that it reads and writes.
 
+The top's routed database goes through four more stages before its final
+stage. The repair stage (``5_3_repair``, ``flow/scripts/top_repair.tcl``)
+extracts the route, repairs slew, then setup by threshold swaps alone,
+then hold with the delay cells freed, and slew once more on placement
+estimates for the new nets; every placed cell is locked, and only the
+changed nets are routed again, around the other nets' wires, which the
+detailed router is lent as fixed shapes. The clean-up stage
+(``5_4_clean``) routes the nets on that route's markers again with every
+other wire held. The fix stage (``5_5_fix``, ``flow/scripts/top_fix.tcl``)
+then times the cleaned route's own extraction at the slow and fast
+corners and makes checked edits: slew is repaired, every delay cell on
+the worst path of a setup miss is swapped for the smallest cell that
+keeps the hold slack of its own paths, the remaining setup misses get
+threshold swaps and upsizing, and the load pins of each hold miss get a
+delay cell, four pins at most to a cell, whose size is the smallest that
+meets the hold margin at both corners while setup at those pins keeps
+its own. For that hold fix alone the inputs' minimum budgets are lowered
+by 35 ps, since the own flat timing counts the budgets from the mean over
+every level's registers, about 30 ps earlier at FF than the top's own.
+Its changed nets are routed like the repair stage's, and a last clean-up
+(``5_6_fix_clean``) takes the markers of that route.
+
 ECO revision of the top
 -----------------------
 

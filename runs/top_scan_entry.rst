@@ -215,6 +215,14 @@ over all levels (T15: 158.9), and ``clk_reg`` skew 133.2 ps from
 ``u_regs.u_read_response.data[12]`` to the lockup latch
 ``scan_lockup_6_27`` (T15: 68.4). T16's tree thus ends later than T15's
 on the routed wires too, as its estimate did.
+Flat timing of T16 (``make check-flat-timing`` with the sign-off outputs
+of S33, R10 and R11) fails: setup -78.3 ps at SS in func, met elsewhere;
+hold in func +5.2 ps at SS, -6.9 ps at TT and -30.6 ps at FF, in shift
+-5.5, -27.7 and -37.5 ps. The worst hold paths run from ``ing_data`` to
+``u_ingress.in_header`` and from ``scan_en`` to SE pins; the flat run
+counts the port budgets from a register clocked at 261.2 ps at FF, the
+mean over every level's registers, where sign-off's top counts from
+``u_rsp_xbar.tfdb_rsp_data[31]`` at 291.1 ps.
 
 The ECO revision E4 (ECO stage of 9949918 on T16): its first try stopped
 with DRT-0218 in the clean-up of the route's markers inside the ECO
