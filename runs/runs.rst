@@ -129,6 +129,9 @@ T16  ebr_top     ab62051     repair       -35.1   -0.6   -30.5  n/a       20   s
 T16  ebr_top     ab62051     clean-up     n/a     n/a    n/a    n/a       1    see record    n/a
 T16  ebr_top     ab62051     final        -78.3   -1.5   -9.0   n/a       n/a  see record    n/a
 E4   ebr_top     9949918     eco final    -76.2   -1.2   -8.9   n/a       0    see record    n/a
+T17  ebr_top     19e827a     fix          -78.3   -1.5   -9.0   n/a       61   see record    n/a
+T17  ebr_top     19e827a     fix clean    n/a     n/a    n/a    n/a       0    see record    n/a
+T17  ebr_top     19e827a     final        -37.6   -0.1   -0.1   n/a       n/a  see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -220,6 +223,9 @@ left; the clean-up left one M3 spacing violation, and the final row is
 the final stage's report at SS (hold at FF). E4 is the ECO stage of
 9949918 on T16, with its marker clean-up in a session of its own; its
 hold is the worse of the slow and fast corners on the flow's extraction.
+T17 is T16's cleaned route given the post-route fix stage of 19e827a and
+its clean-up; its fix row is the slack that the stage read before its
+edits and the violations that its route left (``runs/top_fix_first.rst``).
 
 Sign-off runs
 -------------
@@ -377,4 +383,7 @@ Records
 - ``top_scan_entry.rst``: the cause of S30's equiv and rtl failures and
   the probe that confirmed it (S32), the scan ports' entry into the
   partitions as in the RTL, the repair stages' margins and new-net slew
-  repair, the clean-up of the ECO route, and T16.
+  repair, the clean-up of the ECO route, T16 with its sign-off (S33),
+  own checks and ECO revision (E4).
+- ``top_fix_first.rst``: the cause of T16's setup and hold misses, the
+  post-route fix stage and its clean-up, and T17.

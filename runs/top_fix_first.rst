@@ -1,0 +1,108 @@
+Post-route timing fix of the top (T17)
+======================================
+
+Cause
+-----
+
+T16's final stage and sign-off (S33) read setup -78.3 ps at SS on 55
+endpoints and hold -8.95 ps at FF on 27 (``runs/top_scan_entry.rst``).
+A probe on T16's final database, with the slow and fast corners and each
+setup path read in full, listed the cells on the worst path of every
+miss:
+
+- 53 of the 55 end at egress registers (``u_egress.egr_data``,
+  ``spare_data``) and run through HB4xp67 delay cells that T16's repair
+  stage added (``hold21276`` to ``hold21676``, 49 cells), each 177 ps at
+  SS on the worst path; every one of them kept 35 to 77 ps of hold slack
+  at FF;
+- the other two end at the relay flops of the gates of banks 0 and 1
+  (-24.5 and -51.3 ps), from the core reset synchronizer across the die,
+  with no delay cell on them.
+
+The hold misses end at top registers fed from the partitions' outputs
+(``u_bank2`` to ``u_counters.scrub_skip_q[2]``) and at
+``u_table_engine.request_data``; the repair stage had ended its hold
+repair at +8.0 ps on the extraction taken before it routed its changes.
+The final stage times func with ``scan_en`` held at 0, so it showed none
+of the ``scan_en`` hold misses that sign-off found in shift (-7.6 ps).
+
+Change (d9bbc3c to 19e827a)
+---------------------------
+
+A stage after the clean-up route, ``5_5_fix`` (``flow/scripts/top_fix.tcl``),
+with its own clean-up ``5_6_fix_clean``; the final stage now starts
+from it. The fix stage extracts the cleaned route, reads it back for the
+slow and fast corners, and with every placed cell locked:
+
+1. repairs slew and capacitance on the extraction (15% and 10% margins);
+2. reads the worst path of each setup endpoint under 10 ps in func, and
+   swaps each delay cell on them for the smallest of BUFx2, HB1, HB2 and
+   HB3 (same flavour) that keeps 5 ps of hold slack on the cell's own
+   paths with ``scan_en`` free;
+3. repairs the remaining setup misses by threshold swaps and upsizing
+   (``repair_timing -sequence vt_swap,sizeup``), taking out no buffer;
+4. with the inputs' minimum budgets 35 ps lower (flat timing counts them
+   from a mean over every level's registers, about 30 ps earlier at FF),
+   gives the load pins of each hold endpoint under 5 ps, four to a cell in
+   order of place, a delay cell whose size is the smallest that meets the
+   margin at both corners while setup at those pins stays over 10 ps;
+5. legalizes the new and resized cells, and routes their nets again
+   around the other wires, as the repair stage does.
+
+Tries: the first stopped at STA-0125 when it took the added cell by the
+name given to ``insert_buffer``, which appends a number (fixed in
+3e5d32f); its setup part had then reached +11.7 ps. Each change of the
+case analysis timed the whole top again, 40 s each, until the stage kept
+track of its mode (d9bbc3c, before any route).
+
+Run T17
+-------
+
+T17 is T16's build (``5_4_clean`` of ab62051) copied to a build outside
+the checkout, then ``make top-final`` at 19e827a, 12 threads.
+
+===============  =======  ========  ==========================================
+stage            time     memory    result
+===============  =======  ========  ==========================================
+fix              4,098 s  37.7 GB   before: setup -78.35 ps, TNS -1.52 ns,
+                                    hold -8.95 ps, 3 slew pins; 21 slew
+                                    buffers and 3 resized cells; 62 setup
+                                    endpoints under 10 ps, 49 delay cells on
+                                    their paths, all 49 swapped to BUFx2
+                                    (hold on their paths 6.2 to 52.5 ps
+                                    after); 13 cells resized by the setup
+                                    repair (3 up, 10 flavour); 315 hold
+                                    endpoints under 5 ps (with the lowered
+                                    input budgets) in 277 groups, each given
+                                    a cell (152 BUFx2, 8 HB1, 86 HB2,
+                                    16 HB3, 15 HB4), none left; on the
+                                    stage's own timing after the edits:
+                                    setup +11.73 ps, hold +5.14 ps; 361
+                                    cells new or resized, 732 nets routed
+                                    again (FLW-0157: 147 had no incremental
+                                    global route, so every net was routed
+                                    globally afresh), 61 violations left
+fix clean        605 s    13.2 GB   69 marker nets, 0 violations left
+final            337 s    9.8 GB    setup -37.6 ps at SS (TNS -0.054 ns);
+                                    hold -0.14 ps at FF on one endpoint
+===============  =======  ========  ==========================================
+
+The final stage's slack by corner (func, ``scan_en`` held at 0):
+
+=======  =========  ========  =============  ============  ==========
+corner   clk setup  clk hold  clk_reg setup  clk_reg hold  path delay
+=======  =========  ========  =============  ============  ==========
+SS       -37.60 ps  +4.63 ps  +28.70 ps      +9.25 ps      +192.23 ps
+TT       +158.22    +4.59     +192.36        +10.60        +385.02
+FF       +234.39    -0.14     +242.56        +9.93         +486.39
+=======  =========  ========  =============  ============  ==========
+
+The setup misses left at SS: the relay flop
+of bank 1's gate -37.6 ps and of bank 0's -8.9 ps, both from
+``u_clock_reset.u_core_sync.second_stage`` (on bank 1's path,
+``_61092_`` OR2x2 drives 23.5 fF of wire to ``wire21690``, a BUFx16f of
+132.8 ps, 106 ps of slew at its input), and two egress registers from
+``u_reorder.pred_valid[9]`` (-5.3 and -2.6 ps). The one hold miss:
+``u_bank0`` to ``u_rsp_xbar.tfdb_rsp_data[69]``, -0.14 ps at FF. The
+setup repair's estimate for the relay paths (+11.7 ps) was lost in the
+route of the changed nets.
