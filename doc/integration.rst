@@ -22,9 +22,9 @@ do is given in the interface document (Interface of the Ethernet PDU
 session bridge), and clocks, modes and resets in the specification
 (Ethernet PDU session bridge specification). Neither revision is signed
 off. These notes go with release 1.0, whose base views were written from
-the routed top of run T15 and whose ECO views from run E3 of the ECO
-stage on it (run H2). ``signoff`` has judged T15 in part (S30, see Open
-items).
+the routed top of run T17 and whose ECO views from run E5 of the ECO
+stage on it (run H3, flow of 19e827a). ``signoff`` has judged T17 in part
+(S34, see Open items).
 
 Hand-off files
 --------------
@@ -89,14 +89,14 @@ chip routes over the block only on M8 and above, reaches the signal pins
 from outside the die edge and feeds the M7 straps from M8.
 
 The insertion delay of ``clk`` in the models, from the ``clk`` pin to the
-block's registers, on the rising edge (run H2 on T15):
+block's registers, on the rising edge (run H3 on T17):
 
 =========  ========  ========
 corner     earliest  latest
 =========  ========  ========
-SS         327.9 ps  548.0 ps
-TT         263.8 ps  426.5 ps
-FF         140.2 ps  375.2 ps
+SS         357.3 ps  576.1 ps
+TT         182.0 ps  460.7 ps
+FF         142.2 ps  401.1 ps
 =========  ========  ========
 
 The kit has one set of extraction rules, so the top's SPEF is one
@@ -126,7 +126,7 @@ Pins
 ----
 
 The pins of the base revision, read by ``flow/scripts/top_pins.tcl`` from
-the final database of run T15 (``make pin-tables``). Positions are along
+the final database of run T17 (``make pin-tables``). Positions are along
 the edge from the south-west corner of the die, y on the west and east
 edges and x on the north and south edges. ``first`` is bit 0 of a bus and
 ``last`` its highest bit, and the pitch is the mean distance between bits.
@@ -141,7 +141,7 @@ settings put the test pins on the south edge in the order ``scan_in``,
 The ECO revision moves ``egr_valid``, ``egr_ready`` and ``egr_data`` to
 the east half of the south edge, on M5, clear of ``clk`` and the resets,
 and keeps every other pin. Its pins, read the same way from the ECO
-stage's database of run E3, follow.
+stage's database of run E5, follow.
 There ``egr_data`` runs from bit 0 at the east end to bit 63 at the west
 end, between ``egr_valid`` and ``egr_ready``.
 
@@ -223,34 +223,34 @@ Scan
 Every flop is a scan flop. In ``shift``, ``test_mode`` and ``scan_en`` are
 high, every clock gate is held open, and all flops shift on ``clk`` at
 100 MHz. Only ``func`` and ``shift`` are timed modes. The 16 chains each
-start on a top flop beside their first partition, run through the
-partition, continue through a slice of the top's flops and end on their
-``scan_out`` port, with a lockup latch (``DLLx1``) where a chain enters or
-leaves a partition or changes clock branch. The kit's scan flop has only
+enter their first partition straight from their ``scan_in`` port, as the
+RTL connects them, run through the partition, continue through a slice of
+the top's flops and end on their ``scan_out`` port, with a lockup latch
+(``DLLx1``) where a chain leaves a partition or changes clock branch. The kit's scan flop has only
 an inverted output, so a chain whose count of inversions is odd returns
 its data inverted. The chains as traced by ``make check-scan`` on the
-final netlists of T15, R10 and R11:
+final netlists of T17, R10 and R11:
 
 =====  ========================  =====  =======  ========
 chain  partitions                flops  lockup   inverted
                                         latches
 =====  ========================  =====  =======  ========
-0      ``u_bank0``               1,345  5        yes
-1      ``u_bank0``               1,346  5        no
-2      ``u_bank0``               1,346  5        no
-3      ``u_bank0``               1,345  5        yes
-4      ``u_bank1``               1,343  5        yes
-5      ``u_bank1``               1,344  5        no
-6      ``u_bank1``               1,346  5        no
-7      ``u_bank1``               1,347  5        yes
-8      ``u_bank2``               1,344  4        no
-9      ``u_bank2``               1,345  4        yes
-10     ``u_bank2``               1,343  4        yes
-11     ``u_bank2``               1,344  4        no
-12     ``u_bank3``, ``u_repl``   1,347  3        yes
-13     ``u_bank3``, ``u_repl``   1,347  3        yes
-14     ``u_bank3``, ``u_repl``   1,347  3        yes
-15     ``u_bank3``, ``u_repl``   1,347  3        yes
+0      ``u_bank0``               1,345  4        yes
+1      ``u_bank0``               1,346  4        no
+2      ``u_bank0``               1,346  4        no
+3      ``u_bank0``               1,345  4        yes
+4      ``u_bank1``               1,345  4        yes
+5      ``u_bank1``               1,345  4        yes
+6      ``u_bank1``               1,345  4        yes
+7      ``u_bank1``               1,345  4        yes
+8      ``u_bank2``               1,344  3        no
+9      ``u_bank2``               1,346  3        no
+10     ``u_bank2``               1,345  3        yes
+11     ``u_bank2``               1,345  3        yes
+12     ``u_bank3``, ``u_repl``   1,346  2        no
+13     ``u_bank3``, ``u_repl``   1,346  2        no
+14     ``u_bank3``, ``u_repl``   1,346  2        no
+15     ``u_bank3``, ``u_repl``   1,346  2        no
 =====  ========================  =====  =======  ========
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The shift
@@ -283,7 +283,7 @@ level              limit    drop, worst rail                    run
                                                                 R5
 =================  =======  ==================================  ======
 
-The drop of T15 has not been analysed.
+The drop of T17 has not been analysed.
 
 Open items
 ----------
@@ -292,19 +292,20 @@ The block is not signed off. What is open is listed in ``signoff/pending``
 with its figure, and the README's table gives each target against its
 measured result. For integration:
 
-- T15, the base of these views, misses setup by 66.0 ps at SS in
-  ``func`` on 17 endpoints, hold in ``shift`` by up to 6.0 ps (``scan_en``
-  to SE pins), the slew limit on 6 pins and the skew target (158.9 ps
-  against 100 ps), and fails the equiv and rtl checks on the banks' scan
-  inputs, which the chain stitching feeds from top flops (S30). Its
-  routing, DRC, LVS, grid and drop checks have not been run.
-- The ECO revision E3 keeps those misses, and its route left 3 shorts on
-  M2 beside the egress buffers. ``signoff`` has judged only its frozen
-  items.
-- From commit 3042466 on, each chain enters its first partition straight
-  from its ``scan_in`` port, as the RTL connects them, and the chain table
-  above changes accordingly (no lockup latch at a chain's head); T16 is
-  built so, and has not been handed off.
+- T17, the base of these views, misses setup by 37.6 ps at SS in
+  ``func`` on 4 endpoints (the relay flops of the gates of banks 1 and 0,
+  from the core reset synchronizer, and two egress registers), hold by
+  0.14 ps at FF on one endpoint, and the clock pin slew limit at TT on 2
+  pins (107.3 ps against 60 ps) (S34); its tree misses the skew target
+  (185.7 ps against 100 ps) and the insertion limit on ``clk`` (617.1 ps
+  against 600 ps) by the own script. Its routing, DRC, LVS, grid and drop
+  checks have not been run.
+- The ECO revision E5 keeps those misses on the base's paths and meets the
+  ECO budgets on the flow's extraction; SIGNOFF_E5
+- The hand-off of T15 and E3 (run H2) that these notes named before is
+  replaced; T15's chains started on a top flop beside their first
+  partition, which the equiv and rtl checks found differing from the RTL
+  (S30).
 - Every model's timing inside the block rests on the typical-only SRAM
   views and is an estimate.
 - The register-domain ports have arcs against ``clk`` in the top's

@@ -132,6 +132,7 @@ E4   ebr_top     9949918     eco final    -76.2   -1.2   -8.9   n/a       0    s
 T17  ebr_top     19e827a     fix          -78.3   -1.5   -9.0   n/a       61   see record    n/a
 T17  ebr_top     19e827a     fix clean    n/a     n/a    n/a    n/a       0    see record    n/a
 T17  ebr_top     19e827a     final        -37.6   -0.1   -0.1   n/a       n/a  see record    n/a
+E5   ebr_top     19e827a     eco final    -37.6   -0.0   -1.2   n/a       0    see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -226,6 +227,7 @@ hold is the worse of the slow and fast corners on the flow's extraction.
 T17 is T16's cleaned route given the post-route fix stage of 19e827a and
 its clean-up; its fix row is the slack that the stage read before its
 edits and the violations that its route left (``runs/top_fix_first.rst``).
+E5 is the ECO stage of 19e827a on T17; its TNS is -0.048 ns.
 
 Sign-off runs
 -------------
@@ -305,6 +307,13 @@ S33  ebr_top     FAIL (slack, clocks,          T16 at 1fc12f9, two parts: setup 
                                                and shift, FF), 3 slew pins, clock pin slew
                                                107.3 ps at TT; equiv, rtl and port skew
                                                pass; goals lack the bench's figures
+S34  ebr_top     FAIL (goals), open            T17 at 19e827a, two parts: setup -37.6 ps
+                 (slack, clocks)               (func, SS, 4 endpoints), hold -0.14 ps (FF,
+                                               one endpoint), clock pin slew 107.3 ps at TT;
+                                               electrical passes, its pending row removed;
+                                               goals lack the bench's figures; routing,
+                                               macros and grid stopped for memory
+S35  ebr_top     see record                    ECO revision E5 on T17
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs
@@ -334,6 +343,9 @@ run  what                                commit                   result
 H1   ``make handoff-base`` on T13,       068660a to 507fd1d       every base file written; its functional
      R10 and R5, the ECO rules on E2                              SDC and SPEF give T13's final figures;
                                                                   every ECO file on E2 but the GDS
+H3   ``make handoff-base`` on T17 and   19e827a                  every file of both revisions written; pin
+     ``make handoff-eco`` on E5, with                             tables equal to those of T15 and E3
+     R10 and R11
 ===  ==================================  =======================  ==========================================
 
 Records

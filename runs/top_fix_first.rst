@@ -106,3 +106,92 @@ of bank 1's gate -37.6 ps and of bank 0's -8.9 ps, both from
 ``u_bank0`` to ``u_rsp_xbar.tfdb_rsp_data[69]``, -0.14 ps at FF. The
 setup repair's estimate for the relay paths (+11.7 ps) was lost in the
 route of the changed nets.
+
+Sign-off S34 on T17 (``signoff run`` at 19e827a from a checkout whose
+``build`` is T17's, in two parts side by side: the timing checks with 4
+jobs, 3,638 s; the rest with 3):
+
+================  ==========================================================
+check             result
+================  ==========================================================
+slack             open: setup -37.6 ps at SS in func on 4 of 14,400
+                  endpoints (-0.054 ns in all), the relay flop of bank 1's
+                  gate first; hold -0.144 ps at FF in func and in shift on
+                  one endpoint (``u_bank0/rsp_data[69]`` to
+                  ``u_rsp_xbar.tfdb_rsp_data[69]``); the ``scan_en`` hold
+                  misses of S33 are gone
+clocks            open: clock pin slew 107.3 ps at TT on
+                  ``u_regs.completion_seen``'s clock pin and one more (2 of
+                  6,821 pins), as on T16; port skew passes
+electrical        every item passes; the check fails only on the pending
+                  row under which nothing fails, which is removed
+goals             error: the bench's figures come only with the bench check
+lock, size,       pass
+design,
+structure,
+equiv, gatesim,
+crossings,
+placement, rtl,
+levels,
+parasitics,
+corners,
+exceptions,
+constrained, sdc
+routing, macros,  stopped with no verdict: started beside E5's sign-off,
+grid              the flat timing and CI, they were stopped when the
+                  machine's available memory fell to 2 GB; antenna is not
+                  applicable (the kit has no antenna rules)
+================  ==========================================================
+
+Not run on T17: drc, lvs, power and ir, and the bench, coverage and mutant
+checks (which CI runs on the RTL).
+
+The clock pin slew miss: ``u_regs.completion_seen`` is clocked from
+``net17794``, the net from the long-wire buffer ``wire17813`` (BUFx16f) to
+the leaf buffer ``clkbuf_leaf_13_net16853`` about 130 um away, with
+26.7 fF of wire; the register taps that trunk instead of a leaf.
+
+Own checks on T17 (with R10 and R11, and S34's outputs for the flat ones):
+
+- scan shift passes: 16 chains of 1,344 to 1,346 flops, 2 to 4 lockup
+  latches each;
+- the clock tree fails as T16's did, whose tree it keeps: ``clk``
+  insertion 617.1 ps (limit 600), skew 185.7 ps over all levels,
+  ``clk_reg`` skew 133.2 ps;
+- flat timing fails: setup -37.6 ps at SS in func, met elsewhere; hold
+  +4.7 ps at SS and +4.6 ps at TT in both modes, -6.4 ps at FF in both
+  (``u_bank0/rsp_data[118]`` to ``u_rsp_xbar.tfdb_rsp_data[118]`` and
+  other partition outputs into the response registers; T16: -30.6 ps in
+  func and -37.5 ps in shift on port paths). The fix stage's 5 ps hold
+  margin was read on the partitions' views, which give these paths a few
+  picoseconds more than flat timing.
+
+The ECO revision E5 (``make eco`` at 19e827a on T17, 4 threads): 116 cells
+added, 439 resized, 57 moved (612 of 1,500); ECO route 2,762 s and
+16.8 GB, its clean-up 488 s with 0 violations left, timing session 239 s.
+On the flow's extraction at the ECO budgets: ingress in +12.0 ps setup
+and +3.1 ps hold, out +165.2 and +141.4 ps; egress in +23.2 and +31.6 ps,
+out +39.0 and +157.5 ps; the whole revision -37.6 ps setup (TNS
+-0.048 ns) and -1.2 ps hold on the base's paths. Ingress setup in came
+down from +62.0 ps on E4, since the fix stage gave the ``ing_data``
+inputs delay cells for flat timing's hold.
+
+Hand-off H3: ``make handoff-base`` on T17 and ``make handoff-eco`` on E5
+wrote every file of both revisions; their pin tables equal those of T15
+and E3, so ``doc/pins_base.rst`` and ``doc/pins_eco.rst`` stand. The
+models give ``clk`` an insertion of 357.3 to 576.1 ps at SS, 182.0 to
+460.7 ps at TT and 142.2 to 401.1 ps at FF (rising edge).
+
+Weaknesses and what is left:
+
+- the relay flops of the banks' gates miss setup from the core reset
+  synchronizer; the fix stage's setup repair estimated +11.7 ps for them
+  and the route of the changed nets took it back, as on T14; the path
+  crosses the die through long-wire buffers, and the issue's cure, a
+  registered reset tree or copies per region, was not tried;
+- the fix stage runs once; a second pass on its own route was not tried;
+- its hold margin of 5 ps on the views left 6.4 ps of flat hold on
+  partition outputs at FF;
+- the fix stage's route took 37.7 GB, the most of any stage so far;
+- the clock pin slew and the tree's insertion and skew need a new tree;
+  no clock edit was made after the tree.

@@ -12,8 +12,8 @@ four copies of `ebr_bank` and one `ebr_repl`, 22 SRAMs in all.
 
 ![routed top level](doc/images/ebr_top_route.png)
 
-The picture is the routed top level of run T15 in `runs/runs.rst` (RTL of
-19f4145, flow of cb3239a): the four banks as a 2 x 2 cluster with
+The picture is the routed top level of run T17 in `runs/runs.rst` (RTL of
+19f4145, flow of 19e827a): the four banks as a 2 x 2 cluster with
 crossbar strips north of, between and south of its rows, the replication
 partition upright in the north-east corner, the session SRAM in the west
 column. The top's own logic sits west beside the session SRAM and east
@@ -26,14 +26,17 @@ partitions (the bank of R10, the replication partition of R11) are in
 
 ## Status
 
-Release 1.0 is the hand-off of the routed top T15 and of its ECO revision
-E3, built with the flow of cb3239a on the bank of R10 and the replication
-partition of R11. It is not signed off: the partitions pass `signoff run`,
-the top does not, and the misses below stand in `signoff/pending` with
-their figures and causes. The RTL is frozen; its changes since then each
-name their reason from a report (the request crossbar in 3e5ccd5, and
-codings that keep the RTL's registers through synthesis, 056c08c to
-19f4145).
+Release 1.0 is the hand-off of the routed top T17 and of its ECO revision
+E5, built with the flow of 19e827a on the bank of R10 and the replication
+partition of R11; it replaces the hand-off of T15 and E3 that this page
+named before: T17 betters T15 in setup, hold, slew, port skew, equiv and
+rtl, and is worse in clock pin slew (107.3 against 81.0 ps) and in its
+tree's insertion and skew.
+It is not signed off: the partitions pass `signoff run`, the top does
+not, and the misses below stand in `signoff/pending` with their figures
+and causes. The RTL is frozen; its changes since then each name their
+reason from a report (the request crossbar in 3e5ccd5, and codings that
+keep the RTL's registers through synthesis, 056c08c to 19f4145).
 
 Both partitions pass `signoff run` in both modes (`func`, `shift`) at
 the slow, typical and fast corners: `ebr_bank` on R10 (S20) and
@@ -41,49 +44,53 @@ the slow, typical and fast corners: `ebr_bank` on R10 (S20) and
 signals on M2 to M5 and leave M6 to their supply straps, so the top routes
 over them on M6 and M7.
 
-The top T15 was built from its floorplan on those partitions' routed
-views (T14's placement, tree, global and detailed route), then given the
-flow's new repair stage on extracted wires, which swaps threshold
-flavours on setup paths and so keeps their wires, and a clean-up route
-(`runs/top_repair_first.rst`). Its global route has no overflowing edge
-and its detailed route no violation. `signoff run` on T15 (S30, every
-check but the bench, coverage and mutants, which CI runs, and the
-routing, DRC, LVS, grid, macros, power and drop checks, which were not
-run) leaves these open:
+The top T16 was built from its netlist on those partitions' routed views,
+with the scan chains entering the partitions from the scan ports as the
+RTL connects them (`runs/top_scan_entry.rst`). Its global route has no
+overflowing edge and its detailed route no violation. T17 is T16's route
+given the flow's post-route fix stage (`runs/top_fix_first.rst`), which
+times the cleaned route's own extraction, swaps the delay cells that the
+repair stage had put on setup paths for the smallest cells that keep
+their hold, and gives each remaining hold miss a delay cell sized on both
+corners; its route was cleaned to no violation. `signoff run` on T17
+(S34, in two parts: every check but the bench, coverage and mutants,
+which CI runs, and the routing, DRC, LVS, grid, macros, antenna, power
+and drop checks, which were not run) passes lock, size, design,
+structure, equiv, gatesim, crossings, placement, rtl, levels, corners,
+parasitics, exceptions, constrained, sdc and electrical, and leaves open:
 
-- setup in `func` at SS: -66.0 ps on 17 of 14,416 endpoints (-0.52 ns in
-  all), through two delay cells that the global route's hold repair put on
-  a path whose other branch needs them;
-- hold in `shift`: -1.5 ps at SS, -6.0 ps at TT and -5.7 ps at FF, from
-  `scan_en` to SE pins (met in `func`);
-- slew: 6 pins over 320 ps at SS, worst 409.7 ps;
-- port registers against the mean clock arrival: 67.3 ps at SS against
-  50 ps on 4 of 317 registers, and clock pin slew at TT: 81.0 ps against
-  60 ps on 7 lockup-latch and register clock pins;
-- equiv and rtl: the 16 bank scan inputs differ from the RTL's with
-  `scan_en` at 0, because the chain stitching of 1ee57d7 feeds each bank's
-  scan input from a top flop through a lockup latch where the RTL connects
-  the scan port; the rtl check also finds the next states of the 32
-  `u_reorder.state[*][1]` registers differing, whose cause has not been
-  found (the equivalence of the final and synthesized netlists proves
-  every register).
+- setup in `func` at SS: -37.6 ps on 4 of 14,400 endpoints (-0.054 ns in
+  all): the relay flops of the gates of banks 1 and 0 (-37.6 and -8.9 ps),
+  from the core reset synchronizer across the die, and two egress
+  registers (-5.3 and -2.6 ps); T16 missed by 78.3 ps (S33), T15 by
+  66.0 ps (S30);
+- hold: -0.14 ps at FF on one endpoint in both modes (`u_bank0` to
+  `u_rsp_xbar.tfdb_rsp_data[69]`); T16: -8.9 ps;
+- clock pin slew at TT: 107.3 ps against 60 ps on 2 of 6,821 pins, where
+  `u_regs.completion_seen` is clocked straight from a tree trunk net with
+  26.7 fF of wire (port skew passes since T16).
 
-The own checks on T15 with R10 and R11: the clock tree spreads `clk` over
-158.9 ps (limit 100; T13: 307.3 ps) with insertion up to 587.6 ps (limit
-600), `clk_reg` over 68.4 ps up to 554.5 ps; flat timing misses setup by
-66.0 ps at SS and hold by 12.5, 8.6 and 9.3 ps at SS, TT and FF (a scan
-port into a top chain head) and in shift by up to 26.9 ps (`scan_en`);
-16 scan chains shift; idle power is 7.32% of full load.
+The own checks on T17 with R10 and R11: the clock tree reaches 617.1 ps
+of insertion on `clk` (limit 600; T15: 587.6 ps) and spreads `clk` over
+185.7 ps (limit 100; T15: 158.9 ps), `clk_reg` over 133.2 ps; its latest
+leaves are lockup latches where chains leave bank 1, reached through a
+detour from bank 1's clock branch. 16 scan chains of 1,344 to 1,346 flops
+shift; idle power is 7.32% of full load (T16). Flat timing on T17 misses setup by
+37.6 ps at SS and hold by 6.4 ps at FF in both modes, on partition
+outputs into the top's response registers, and meets hold at SS and TT
+(T16: hold down to -37.5 ps at FF, on port paths counted from the mean
+over every level's registers).
 
-The ECO revision E3 moves the egress pins to the south edge by the ECO
-stage on T15: 405 cells added, resized or moved, egress +34.2 ps in and
-+25.4 ps out and ingress +39.4 and +180.4 ps at its budgets, on the
-flow's extraction. It keeps T15's misses (setup -63.2 ps on the flow's
-extraction), its route left 3 shorts on M2, and `signoff` has judged
-only its frozen items, which pass (S31).
+The ECO revision E5 moves the egress pins to the south edge by the ECO
+stage on T17: 612 cells added, resized or moved (116, 439 and 57, of at
+most 1,500); on the flow's extraction its port paths meet the ECO
+budgets (egress +23.2 ps in and +39.0 ps out, ingress +12.0 and
++141.4 ps at SS, hold +3.1 ps or more) and the whole revision reads setup
+-37.6 ps and hold -1.2 ps on the base's own paths; its route was cleaned
+to no violation. ECO_SIGNOFF
 
 `signoff run --release` was not tried, since items are open. `make
-signoff` has not yet run end to end from a clean checkout: T14 and T15
+signoff` has not yet run end to end from a clean checkout: T16 and T17
 were built stage by stage with the committed scripts of the commits named
 in `runs/runs.rst`, in builds outside the checkout, and their hand-off
 views by `make handoff-base` and `make handoff-eco` on those databases.
@@ -99,25 +106,25 @@ Every known miss is listed in `signoff/pending`.
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 20/20 (26/30 by the main bench alone) | M3, M4, M6 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.8 ps, hold +4.8 ps, 28 checks (`signoff` 1.6d) | S23, R11 at 41cccc1 |
 | `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +8.0 ps, hold +8.2 ps, 28 checks | S20, R10 at 3ad267b |
-| `ebr_top` sign-off | SIGNOFF PASS | not met on T15: setup -66.0 ps (func, SS) on 17 endpoints, hold in shift -6.0 ps (TT), slew on 6 pins at SS, port skew 67.3 ps and clock slew 81.0 ps at TT; equiv and rtl fail on the bank scan inputs (chain stitching) and the rtl check on 32 reorder state registers; lock, size, design, structure, gatesim, crossings, placement, levels, parasitics, corners and more pass; routing, drc, lvs, macros, grid, power and ir not run on T15; record not yet recorded | S30, T15 at cb3239a |
-| top global route overflow | none | T14 and T15: 0 gcell edges (T13: 8,237, every one on M7 over the banks, where the global router had copied the partitions' M6 strap obstructions) | T14, G3 at efa48ce |
-| top setup, routed | no negative slack | T15: WNS -66.0 ps, TNS -0.52 ns (final stage at SS, equal to sign-off's); T14: -77.5 ps, -4.29 ns; T13: -37.7 ps | T15 at cb3239a, T14 |
-| top hold, routed | no negative slack | T15: +4.8 ps over three corners in func (final stage); sign-off: func met, shift -6.0 ps at TT (`scan_en` to SE) | T15, S30 |
-| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | met on T15: up to 587.6 ps on `clk`, 554.5 ps on `clk_reg`, on extracted wires at SS (T13: 644.9 ps) | own script on T15 |
-| skew | 100 ps | not met on T15: 158.9 ps on `clk` over 21,207 registers of all levels (bank 2 about 40 ps earlier than the other partitions, the top's latest leaves about 35 ps later than its tree's estimate), `clk_reg` 68.4 ps, on extracted wires at SS (T13: 307.3 ps) | own script on T15 |
-| port registers against the mean clock arrival | within 50 ps (sign-off clocks check) | not met on T15: 67.3 ps at SS on 4 of 317 port registers (T13: 90.7 ps) | S30 |
-| ECO revision sign-off | SIGNOFF PASS | not met on E3 (T15 with the egress moved): the flow reads setup -63.2 ps and hold -0.7 ps on the base's paths, and the ECO route left 3 M2 shorts; frozen passes (S31: ports, logic, clock tree, outline); its timing, routing, drc and lvs checks not run | E3 at cb3239a |
-| ECO cells added, resized or moved | at most 1,500 | 405 (110 added, 264 resized, 31 moved) on E3 (E2 on T13: 311) | E3 |
-| ECO port budgets, `func` | `egr_*` 550 ps, `ing_*` 500 ps, no negative slack | E3: egress in +34.2 ps, out +25.4 ps (T15 with east pins at 550 ps: -140.2 and -14.4 ps); ingress in +39.4 ps, out +180.4 ps, at SS on the flow's extraction | E3 |
+| `ebr_top` sign-off | SIGNOFF PASS | not met on T17: setup -37.6 ps (func, SS) on 4 endpoints, hold -0.14 ps at FF on one, clock pin slew 107.3 ps at TT on 2 pins; lock, size, design, structure, equiv, gatesim, crossings, placement, rtl, levels, parasitics, corners, exceptions, constrained, sdc and electrical pass; routing, drc, lvs, macros, grid, antenna, power and ir not run on T14 to T17; record not yet recorded | S34, T17 at 19e827a |
+| top global route overflow | none | T14, T15 and T16: 0 gcell edges (T13: 8,237, every one on M7 over the banks, where the global router had copied the partitions' M6 strap obstructions) | T16, G3 at efa48ce |
+| top setup, routed | no negative slack | T17: WNS -37.6 ps, TNS -0.054 ns (final stage at SS, equal to sign-off's); T16: -78.3 ps, -1.52 ns; T15: -66.0 ps | T17 at 19e827a, T16, T15 |
+| top hold, routed | no negative slack | T17: -0.14 ps at FF on one endpoint (final stage and sign-off, both modes); T16: -8.9 ps | T17, S34 |
+| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met on T17: 617.1 ps on `clk` at `u_table_engine.tcpl_data[24]`, on extracted wires at SS (T15: 587.6 ps, met) | own script on T17 |
+| skew | 100 ps | not met on T17: 185.7 ps on `clk` over all levels, `clk_reg` 133.2 ps to a lockup latch, on extracted wires at SS (T15: 158.9 and 68.4 ps) | own script on T17 |
+| port registers against the mean clock arrival | within 50 ps (sign-off clocks check) | met on T16 and T17 (T15: 67.3 ps on 4 of 317 port registers) | S33, S34 |
+| ECO revision sign-off | SIGNOFF PASS | not met on E5 (T17 with the egress moved): ECO_ROW | E5 at 19e827a |
+| ECO cells added, resized or moved | at most 1,500 | 612 (116 added, 439 resized, 57 moved) on E5 (E3 on T15: 405) | E5 |
+| ECO port budgets, `func` | `egr_*` 550 ps, `ing_*` 500 ps, no negative slack | E5: egress in +23.2 ps, out +39.0 ps; ingress in +12.0 ps, out +141.4 ps; hold on both +3.1 ps or more, at SS and FF on the flow's extraction | E5 |
 | bank outline and utilization | square, 52% | 136.08 x 136.08 um, 51.3% placed, 52.3% final | P3, R6 |
 | replication outline and utilization | 2:1, 54% | die 64.80 x 129.60 um (2.000), 53.2% placed, 53.9% final | R11 at 41cccc1 |
 | top outline | 2:1 | 669.60 x 337.02 um (1.987) | P9 |
 | channels between partitions | at most 10 um | 9.94 to 9.99 um | P9 |
 | SLVT share | at most 25% of cells | bank 16.1%, replication 8.6% (routed), top 6.1% (placed), block 13.0% | R4, R5, P9 |
-| scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,343 to 1,347 flops shift on T15's final netlist (with R10 and R11); bank 4 and replication 4 chains shift on R10 and R11 | own script on T15 |
+| scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,344 to 1,346 flops shift on T17's final netlist (with R10 and R11); bank 4 and replication 4 chains shift on R10 and R11 | own script on T17 |
 | four-state reset | no control output unknown after reset | 4 reset orders, 0 unknown samples | own script, CI |
-| idle standard-cell power | at most 15% of full load | 7.32% on the final netlists of T15, R10 and R11 (T11: 7.16%) | own script on T15 |
-| flat timing across the hierarchy | no negative slack | not met on T15: setup -66.0 ps (func, SS), met at TT and FF and in shift; hold in func -12.5 ps (SS), -8.6 ps (TT), -9.3 ps (FF) on a scan port into a top chain head, in shift -22.3 to -26.9 ps on `scan_en` | own script on T15 |
+| idle standard-cell power | at most 15% of full load | 7.32% on the final netlists of T16, R10 and R11 (T15: 7.32%) | own script on T16 |
+| flat timing across the hierarchy | no negative slack | not met on T17: setup -37.6 ps (func, SS), met at TT and FF and in shift; hold +4.7 ps (SS) and +4.6 ps (TT) in both modes, -6.4 ps at FF in both (partition outputs into `u_rsp_xbar.tfdb_rsp_data`); T16: hold down to -37.5 ps | own script on T17 |
 | static IR drop | 1% in a partition, 2% at the top | partitions pass their 1%; the top's sources are the chip's via points on its M7 straps (`make power-sources`) | S6, S8 |
 
 Runs are listed in `runs/runs.rst` with their commits; figures marked as
