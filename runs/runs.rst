@@ -343,8 +343,8 @@ run  what                                commit                   result
 H1   ``make handoff-base`` on T13,       068660a to 507fd1d       every base file written; its functional
      R10 and R5, the ECO rules on E2                              SDC and SPEF give T13's final figures;
                                                                   every ECO file on E2 but the GDS
-H3   ``make handoff-base`` on T17 and   19e827a                  every file of both revisions written; pin
-     ``make handoff-eco`` on E5, with                             tables equal to those of T15 and E3
+H3   ``make handoff-base`` on T17 and    19e827a                  every file of both revisions written; pin
+     ``make handoff-eco`` on E5, with                              tables equal to those of T15 and E3
      R10 and R11
 ===  ==================================  =======================  ==========================================
 
