@@ -58,10 +58,13 @@ DRC left out, with ``--only`` and its own output folder.
 check          result on T3
 =============  ==========================================================
 lock, size,    pass
-design, equiv,
+design,
+equiv,
 coverage,
-bench, gatesim,
-mutants, grid,
+bench,
+gatesim,
+mutants,
+grid,
 crossings,
 placement,
 power
@@ -90,7 +93,8 @@ timing         no verdict printed by the stop; the sign-off STA reports
                over the slew limit at SS (func)
 routing, ir,   no verdict printed by the stop (S11 was at the routing
 electrical,    check's second tile after 1 h 47 min)
-clocks, levels
+clocks,
+levels
 =============  ==========================================================
 
 Own checks on T3's final netlists
