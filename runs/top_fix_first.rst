@@ -155,6 +155,7 @@ Own checks on T17 (with R10 and R11, and S34's outputs for the flat ones):
 
 - scan shift passes: 16 chains of 1,344 to 1,346 flops, 2 to 4 lockup
   latches each;
+- idle power passes: 7.32% of full load (limit 15%);
 - the clock tree fails as T16's did, whose tree it keeps: ``clk``
   insertion 617.1 ps (limit 600), skew 185.7 ps over all levels,
   ``clk_reg`` skew 133.2 ps;

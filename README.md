@@ -75,7 +75,7 @@ of insertion on `clk` (limit 600; T15: 587.6 ps) and spreads `clk` over
 185.7 ps (limit 100; T15: 158.9 ps), `clk_reg` over 133.2 ps; its latest
 leaves are lockup latches where chains leave bank 1, reached through a
 detour from bank 1's clock branch. 16 scan chains of 1,344 to 1,346 flops
-shift; idle power is 7.32% of full load (T16). Flat timing on T17 misses setup by
+shift; idle power is 7.32% of full load. Flat timing on T17 misses setup by
 37.6 ps at SS and hold by 6.4 ps at FF in both modes, on partition
 outputs into the top's response registers, and meets hold at SS and TT
 (T16: hold down to -37.5 ps at FF, on port paths counted from the mean
@@ -123,7 +123,7 @@ Every known miss is listed in `signoff/pending`.
 | SLVT share | at most 25% of cells | bank 16.1%, replication 8.6% (routed), top 6.1% (placed), block 13.0% | R4, R5, P9 |
 | scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,344 to 1,346 flops shift on T17's final netlist (with R10 and R11); bank 4 and replication 4 chains shift on R10 and R11 | own script on T17 |
 | four-state reset | no control output unknown after reset | 4 reset orders, 0 unknown samples | own script, CI |
-| idle standard-cell power | at most 15% of full load | 7.32% on the final netlists of T16, R10 and R11 (T15: 7.32%) | own script on T16 |
+| idle standard-cell power | at most 15% of full load | 7.32% on the final netlists of T17, R10 and R11 (T15: 7.32%) | own script on T17 |
 | flat timing across the hierarchy | no negative slack | not met on T17: setup -37.6 ps (func, SS), met at TT and FF and in shift; hold +4.7 ps (SS) and +4.6 ps (TT) in both modes, -6.4 ps at FF in both (partition outputs into `u_rsp_xbar.tfdb_rsp_data`); T16: hold down to -37.5 ps | own script on T17 |
 | static IR drop | 1% in a partition, 2% at the top | partitions pass their 1%; the top's sources are the chip's via points on its M7 straps (`make power-sources`) | S6, S8 |
 
