@@ -301,7 +301,9 @@ measured result. For integration:
   against 600 ps) by the own script. Its routing, DRC, LVS, grid and drop
   checks have not been run.
 - The ECO revision E5 keeps those misses on the base's paths and meets the
-  ECO budgets on the flow's extraction; SIGNOFF_E5
+  ECO budgets on the flow's extraction; sign-off (S35) also finds hold
+  -1.2 ps at FF on 3 scan paths among the egress registers, which T17
+  meets. Its frozen items pass.
 - The hand-off of T15 and E3 (run H2) that these notes named before is
   replaced; T15's chains started on a top flop beside their first
   partition, which the equiv and rtl checks found differing from the RTL

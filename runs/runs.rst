@@ -313,7 +313,11 @@ S34  ebr_top     FAIL (goals), open            T17 at 19e827a, two parts: setup 
                                                electrical passes, its pending row removed;
                                                goals lack the bench's figures; routing,
                                                macros and grid stopped for memory
-S35  ebr_top     see record                    ECO revision E5 on T17
+S35  ebr_top     FAIL (clocks), open (slack)   ECO revision E5 on T17, timing checks and
+                                               frozen: setup -37.6 ps (the base's), hold
+                                               -1.2 ps (FF, 3 egress scan paths), clock
+                                               pin slew 107.3 ps; frozen and electrical
+                                               pass; 612 cells of 1,500
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

@@ -177,6 +177,18 @@ out +39.0 and +157.5 ps; the whole revision -37.6 ps setup (TNS
 down from +62.0 ps on E4, since the fix stage gave the ``ing_data``
 inputs delay cells for flat timing's hold.
 
+Sign-off S35 on E5 (``signoff run signoff/ebr_top_eco.toml`` with the
+timing checks and frozen, 4 jobs, 3,750 s): frozen passes (4 of 4),
+electrical, parasitics, corners, exceptions, constrained and sdc pass;
+slack is open on setup -37.6 ps at SS (4 endpoints, the base's) and on
+hold -1.2 ps at FF in func and shift on 3 endpoints
+(``u_egress.egr_data[23]`` to ``u_egress.spare_data[9]``'s SI pin, scan
+paths among the egress registers, which T17 meets; the ECO stage repairs
+setup only); clocks fails on the base's clock pin slew (107.3 ps at TT),
+for which the ECO revision had no pending row, now added. The own count
+of the ECO's cells from S35's frozen figures passes: 116 added, 439
+resized, 57 moved, 612 of 1,500.
+
 Hand-off H3: ``make handoff-base`` on T17 and ``make handoff-eco`` on E5
 wrote every file of both revisions; their pin tables equal those of T15
 and E3, so ``doc/pins_base.rst`` and ``doc/pins_eco.rst`` stand. The

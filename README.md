@@ -87,7 +87,12 @@ most 1,500); on the flow's extraction its port paths meet the ECO
 budgets (egress +23.2 ps in and +39.0 ps out, ingress +12.0 and
 +141.4 ps at SS, hold +3.1 ps or more) and the whole revision reads setup
 -37.6 ps and hold -1.2 ps on the base's own paths; its route was cleaned
-to no violation. ECO_SIGNOFF
+to no violation. `signoff run` on E5 (S35, the timing checks and
+frozen) passes frozen, electrical, parasitics, corners, exceptions,
+constrained and sdc, and leaves open the base's setup misses and clock
+pin slew, and hold -1.2 ps at FF on 3 scan paths among the egress
+registers, which T17 meets (the ECO stage repairs setup only); the
+own count of its cells passes (612 of 1,500).
 
 `signoff run --release` was not tried, since items are open. `make
 signoff` has not yet run end to end from a clean checkout: T16 and T17
@@ -113,8 +118,8 @@ Every known miss is listed in `signoff/pending`.
 | insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met on T17: 617.1 ps on `clk` at `u_table_engine.tcpl_data[24]`, on extracted wires at SS (T15: 587.6 ps, met) | own script on T17 |
 | skew | 100 ps | not met on T17: 185.7 ps on `clk` over all levels, `clk_reg` 133.2 ps to a lockup latch, on extracted wires at SS (T15: 158.9 and 68.4 ps) | own script on T17 |
 | port registers against the mean clock arrival | within 50 ps (sign-off clocks check) | met on T16 and T17 (T15: 67.3 ps on 4 of 317 port registers) | S33, S34 |
-| ECO revision sign-off | SIGNOFF PASS | not met on E5 (T17 with the egress moved): ECO_ROW | E5 at 19e827a |
-| ECO cells added, resized or moved | at most 1,500 | 612 (116 added, 439 resized, 57 moved) on E5 (E3 on T15: 405) | E5 |
+| ECO revision sign-off | SIGNOFF PASS | not met on E5 (T17 with the egress moved): setup -37.6 ps on the base's 4 endpoints, hold -1.2 ps at FF on 3 egress scan paths, clock pin slew 107.3 ps at TT (the base's tree); frozen, electrical, parasitics, corners, exceptions, constrained and sdc pass; routing, drc and lvs not run | S35, E5 at 19e827a | E5 at 19e827a |
+| ECO cells added, resized or moved | at most 1,500 | 612 (116 added, 439 resized, 57 moved) on E5, from S35's frozen figures by `make check-eco-cells` (E3 on T15: 405) | E5, S35 |
 | ECO port budgets, `func` | `egr_*` 550 ps, `ing_*` 500 ps, no negative slack | E5: egress in +23.2 ps, out +39.0 ps; ingress in +12.0 ps, out +141.4 ps; hold on both +3.1 ps or more, at SS and FF on the flow's extraction | E5 |
 | bank outline and utilization | square, 52% | 136.08 x 136.08 um, 51.3% placed, 52.3% final | P3, R6 |
 | replication outline and utilization | 2:1, 54% | die 64.80 x 129.60 um (2.000), 53.2% placed, 53.9% final | R11 at 41cccc1 |
