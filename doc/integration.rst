@@ -298,8 +298,9 @@ measured result. For integration:
   0.14 ps at FF on one endpoint, and the clock pin slew limit at TT on 2
   pins (107.3 ps against 60 ps) (S34); its tree misses the skew target
   (185.7 ps against 100 ps) and the insertion limit on ``clk`` (617.1 ps
-  against 600 ps) by the own script. Its routing, DRC, LVS, grid and drop
-  checks have not been run.
+  against 600 ps) by the own script. Its grid and macro checks pass; its
+  routing check had no verdict, and its DRC, LVS and drop checks have not
+  been run.
 - The ECO revision E5 keeps those misses on the base's paths and meets the
   ECO budgets on the flow's extraction; sign-off (S35) also finds hold
   -1.2 ps at FF on 3 scan paths among the egress registers, which T17

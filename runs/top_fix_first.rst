@@ -137,10 +137,13 @@ parasitics,
 corners,
 exceptions,
 constrained, sdc
-routing, macros,  stopped with no verdict: started beside E5's sign-off,
-grid              the flat timing and CI, they were stopped when the
-                  machine's available memory fell to 2 GB; antenna is not
-                  applicable (the kit has no antenna rules)
+grid, macros      pass (7 of 7 and 15 of 15) in a third part, 2 jobs,
+                  1,665 s and 3,276 s; a first try beside E5's sign-off,
+                  the flat timing and CI was stopped when the machine's
+                  available memory fell to 2 GB; antenna is not applicable
+                  (the kit has no antenna rules)
+routing           no verdict: the third part was at its tile 21 after
+                  62 minutes when the session's runs had to end
 ================  ==========================================================
 
 Not run on T17: drc, lvs, power and ir, and the bench, coverage and mutant

@@ -53,11 +53,12 @@ times the cleaned route's own extraction, swaps the delay cells that the
 repair stage had put on setup paths for the smallest cells that keep
 their hold, and gives each remaining hold miss a delay cell sized on both
 corners; its route was cleaned to no violation. `signoff run` on T17
-(S34, in two parts: every check but the bench, coverage and mutants,
-which CI runs, and the routing, DRC, LVS, grid, macros, antenna, power
-and drop checks, which were not run) passes lock, size, design,
-structure, equiv, gatesim, crossings, placement, rtl, levels, corners,
-parasitics, exceptions, constrained, sdc and electrical, and leaves open:
+(S34, in parts: every check but the bench, coverage and mutants, which
+CI runs, and the DRC, LVS, power and drop checks, which were not run;
+the routing check had no verdict when the session's runs ended) passes
+lock, size, design, structure, equiv, gatesim, crossings, placement, rtl,
+levels, corners, parasitics, exceptions, constrained, sdc, electrical,
+grid and macros, and leaves open:
 
 - setup in `func` at SS: -37.6 ps on 4 of 14,400 endpoints (-0.054 ns in
   all): the relay flops of the gates of banks 1 and 0 (-37.6 and -8.9 ps),
@@ -111,7 +112,7 @@ Every known miss is listed in `signoff/pending`.
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 20/20 (26/30 by the main bench alone) | M3, M4, M6 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.8 ps, hold +4.8 ps, 28 checks (`signoff` 1.6d) | S23, R11 at 41cccc1 |
 | `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +8.0 ps, hold +8.2 ps, 28 checks | S20, R10 at 3ad267b |
-| `ebr_top` sign-off | SIGNOFF PASS | not met on T17: setup -37.6 ps (func, SS) on 4 endpoints, hold -0.14 ps at FF on one, clock pin slew 107.3 ps at TT on 2 pins; lock, size, design, structure, equiv, gatesim, crossings, placement, rtl, levels, parasitics, corners, exceptions, constrained, sdc and electrical pass; routing, drc, lvs, macros, grid, antenna, power and ir not run on T14 to T17; record not yet recorded | S34, T17 at 19e827a |
+| `ebr_top` sign-off | SIGNOFF PASS | not met on T17: setup -37.6 ps (func, SS) on 4 endpoints, hold -0.14 ps at FF on one, clock pin slew 107.3 ps at TT on 2 pins; lock, size, design, structure, equiv, gatesim, crossings, placement, rtl, levels, parasitics, corners, exceptions, constrained, sdc and electrical, grid and macros pass; routing no verdict; drc, lvs, power and ir not run on T14 to T17; record not yet recorded | S34, T17 at 19e827a |
 | top global route overflow | none | T14, T15 and T16: 0 gcell edges (T13: 8,237, every one on M7 over the banks, where the global router had copied the partitions' M6 strap obstructions) | T16, G3 at efa48ce |
 | top setup, routed | no negative slack | T17: WNS -37.6 ps, TNS -0.054 ns (final stage at SS, equal to sign-off's); T16: -78.3 ps, -1.52 ns; T15: -66.0 ps | T17 at 19e827a, T16, T15 |
 | top hold, routed | no negative slack | T17: -0.14 ps at FF on one endpoint (final stage and sign-off, both modes); T16: -8.9 ps | T17, S34 |
