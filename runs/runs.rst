@@ -312,8 +312,8 @@ S34  ebr_top     FAIL (goals), open            T17 at 19e827a, two parts: setup 
                                                one endpoint), clock pin slew 107.3 ps at TT;
                                                electrical passes, its pending row removed;
                                                goals lack the bench's figures; grid and
-                                               macros pass (third part); routing had no
-                                               verdict at the session's end
+                                               macros pass (third part); routing was
+                                               stopped with no verdict
 S35  ebr_top     FAIL (clocks), open (slack)   ECO revision E5 on T17, timing checks and
                                                frozen: setup -37.6 ps (the base's), hold
                                                -1.2 ps (FF, 3 egress scan paths), clock

@@ -142,8 +142,8 @@ grid, macros      pass (7 of 7 and 15 of 15) in a third part, 2 jobs,
                   the flat timing and CI was stopped when the machine's
                   available memory fell to 2 GB; antenna is not applicable
                   (the kit has no antenna rules)
-routing           no verdict: the third part was at its tile 21 after
-                  62 minutes when the session's runs had to end
+routing           no verdict: the third part was stopped at its tile 21
+                  after 62 minutes
 ================  ==========================================================
 
 Not run on T17: drc, lvs, power and ir, and the bench, coverage and mutant
@@ -203,8 +203,8 @@ Weaknesses and what is left:
 - the relay flops of the banks' gates miss setup from the core reset
   synchronizer; the fix stage's setup repair estimated +11.7 ps for them
   and the route of the changed nets took it back, as on T14; the path
-  crosses the die through long-wire buffers, and the issue's cure, a
-  registered reset tree or copies per region, was not tried;
+  crosses the die through long-wire buffers; a registered reset tree or
+  copies per region were not tried;
 - the fix stage runs once; a second pass on its own route was not tried;
 - its hold margin of 5 ps on the views left 6.4 ps of flat hold on
   partition outputs at FF;

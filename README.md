@@ -55,7 +55,7 @@ their hold, and gives each remaining hold miss a delay cell sized on both
 corners; its route was cleaned to no violation. `signoff run` on T17
 (S34, in parts: every check but the bench, coverage and mutants, which
 CI runs, and the DRC, LVS, power and drop checks, which were not run;
-the routing check had no verdict when the session's runs ended) passes
+the routing check was stopped with no verdict) passes
 lock, size, design, structure, equiv, gatesim, crossings, placement, rtl,
 levels, corners, parasitics, exceptions, constrained, sdc, electrical,
 grid and macros, and leaves open:
