@@ -162,21 +162,31 @@ foreach exception $repair_exceptions {
 }
 
 # Clock buffers, inverters and delay cells are barred from the repair.
-set clock_cells {}
+set kept_cells {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
-            dict set clock_cells [$inst getName] $inst
+            dict set kept_cells [$inst getName] $inst
         }
     }
 }
-foreach inst [dict values $clock_cells] {
+# Registers keep their size too. A faster clock-to-output shortens the
+# register's scan path to the next register of its chain, which runs from
+# QN straight to SI and is false in this repair: on E5 the repair made
+# u_egress.egr_data[23] an SDFHx2 in SLVT, and sign-off read hold at
+# -1.2 ps at FF on three such SI pins (S35).
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        dict set kept_cells [$inst getName] $inst
+    }
+}
+foreach inst [dict values $kept_cells] {
     $inst setDoNotTouch 1
 }
 repair_timing -setup -setup_margin 20 -max_passes 3 -skip_buffer_removal -skip_gate_cloning
-foreach inst [dict values $clock_cells] {
+foreach inst [dict values $kept_cells] {
     $inst setDoNotTouch 0
 }
 report_ports "south pins, ECO budgets, placement estimate, port paths only"
