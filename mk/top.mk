@@ -98,16 +98,16 @@ endef
 $(eval $(call top_route_stage,4_cts,$(top_dir)/3_placed.odb,flow/scripts/top_cts.tcl,slow fast))
 $(eval $(call top_route_stage,5_1_global_route,$(top_dir)/4_cts.odb,flow/scripts/top_global_route.tcl,slow fast))
 $(eval $(call top_route_stage,5_2_route,$(top_dir)/5_1_global_route.odb,flow/scripts/top_detail_route.tcl))
-$(eval $(call top_route_stage,5_3_repair,$(top_dir)/5_2_route.odb,flow/scripts/top_repair.tcl,slow fast,flow/scripts/route_changed.tcl))
+$(eval $(call top_route_stage,5_3_repair,$(top_dir)/5_2_route.odb,flow/scripts/top_repair.tcl,slow fast,flow/scripts/route_changed.tcl flow/scripts/extract_spef.tcl))
 $(eval $(call top_route_stage,5_4_clean,$(top_dir)/5_3_repair.odb,flow/scripts/top_route_clean.tcl,slow,flow/scripts/route_changed.tcl))
 # The post-route timing fix times the cleaned route's own wires, and its
 # changed nets are cleaned the same way.
-$(eval $(call top_route_stage,5_5_fix,$(top_dir)/5_4_clean.odb,flow/scripts/top_fix.tcl,slow fast,flow/scripts/route_changed.tcl))
+$(eval $(call top_route_stage,5_5_fix,$(top_dir)/5_4_clean.odb,flow/scripts/top_fix.tcl,slow fast,flow/scripts/route_changed.tcl flow/scripts/extract_spef.tcl))
 $(eval $(call top_route_stage,5_6_fix_clean,$(top_dir)/5_5_fix.odb,flow/scripts/top_fix_clean.tcl,slow,flow/scripts/route_changed.tcl))
 # The second fix resizes on the first fix's cleaned route, gives clock pins
 # over the slew limit a buffer, repairs hold with a margin for flat timing,
 # and cleans its own route.
-$(eval $(call top_route_stage,5_7_fix_second,$(top_dir)/5_6_fix_clean.odb,flow/scripts/top_fix_second.tcl,slow fast,flow/scripts/route_changed.tcl))
+$(eval $(call top_route_stage,5_7_fix_second,$(top_dir)/5_6_fix_clean.odb,flow/scripts/top_fix_second.tcl,slow fast,flow/scripts/route_changed.tcl flow/scripts/extract_spef.tcl))
 $(eval $(call top_route_stage,6_final,$(top_dir)/5_7_fix_second.odb,flow/scripts/final.tcl,$(final_corners)))
 
 $(top_dir)/6_final.odb: export FINAL_FROM = 5_7_fix_second

@@ -185,3 +185,24 @@ proc route_markers {drc_report report_prefix} {
     detail_route_touched $touched $report_prefix
     return [dict size $touched]
 }
+
+# the SPEF of a saved stage, extracted in a session of its own (see
+# extract_spef.tcl), so that this session's wires keep their patches
+proc extract_apart {stage spef} {
+    global root
+    set ::env(EXTRACT_STAGE) $stage
+    set ::env(EXTRACT_SPEF) $spef
+    set log [file rootname $spef].log
+    set openroad [info nameofexecutable]
+    if {$openroad eq ""} {
+        set openroad openroad
+    }
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+    if {[catch {exec $openroad -exit -no_init -threads $threads $root/flow/scripts/extract_spef.tcl >& $log} message]} {
+        utl::error FLW 172 "the extraction of $stage failed ($message); see $log"
+    }
+    if {![file readable $spef]} {
+        utl::error FLW 173 "the extraction of $stage wrote no $spef; see $log"
+    }
+    utl::report "$stage extracted apart into $spef"
+}

@@ -30,9 +30,7 @@ set delay_cells {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set flavour R
 
 set_cut_resistance
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_5_fix_before.spef
+extract_apart 5_4_clean $build_dir/5_5_fix_before.spef
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_5_fix_before.spef
 }

@@ -9,9 +9,7 @@ set block [ord::get_db_block]
 # The resizer uses parasitics read from a SPEF, not those extracted in the
 # session, so they are written and read back for each corner.
 set_cut_resistance
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_repair_before.spef
+extract_apart 5_2_route $build_dir/5_3_repair_before.spef
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_3_repair_before.spef
 }
