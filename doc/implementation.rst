@@ -156,6 +156,29 @@ every level's registers, about 30 ps earlier at FF than the top's own.
 Its changed nets are routed like the repair stage's, and a last clean-up
 (``5_6_fix_clean``) takes the markers of that route.
 
+A second fix stage (``5_7_fix_second``, ``flow/scripts/top_fix_second.tcl``)
+works on that cleaned route. It changes no net's topology for setup, only
+cells' sizes and thresholds, so that the extracted wires still hold once
+the changed nets are routed; the first fix's slew buffers had split nets
+whose new halves it timed without wires. It gives each register clock pin
+over the clock slew limit a clock buffer of its own beside the pin, and
+repairs hold as the first fix does, with a margin of 12 ps where a
+partition's output starts the path (5 ps elsewhere), since flat timing
+reads those paths about 6 ps worse than the partitions' views. It then
+routes its changed nets and, in the same stage, the nets on that route's
+markers.
+
+The repair and both fix stages extract their input database in an
+OpenROAD session of its own (``flow/scripts/extract_spef.tcl``) and read
+the SPEF that it writes. ``extract_parasitics`` rewrites every wire that it
+reads and drops the detailed router's patches, so a stage that extracted
+in its own session and then saved its database lost them all: the top's
+detailed route had 76,321, and T17's final database 1,357. The SPEF written
+apart is the same as the one extracted in the stage's own session. The
+detailed router still does not see the patches of the nets that it is
+lent as fixed shapes, since the wire path iterator that copies them
+passes over patches.
+
 ECO revision of the top
 -----------------------
 
