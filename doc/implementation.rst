@@ -165,8 +165,11 @@ over the clock slew limit a clock buffer of its own beside the pin, and
 repairs hold as the first fix does, with a margin of 12 ps where a
 partition's output starts the path (5 ps elsewhere), since flat timing
 reads those paths about 6 ps worse than the partitions' views. It then
-routes its changed nets and, in the same stage, the nets on that route's
-markers.
+routes its changed nets, and a clean-up stage (``5_8_fix_second_clean``)
+routes the nets on that route's markers. The three clean-up stages run
+one script, ``flow/scripts/top_route_clean.tcl``, each in a session of its
+own: taking the markers in the session that routed them stopped with
+DRT-0218 (a global route guide not connected to its net) on run T18.
 
 The repair and both fix stages extract their input database in an
 OpenROAD session of its own (``flow/scripts/extract_spef.tcl``) and read

@@ -100,17 +100,24 @@ $(eval $(call top_route_stage,5_1_global_route,$(top_dir)/4_cts.odb,flow/scripts
 $(eval $(call top_route_stage,5_2_route,$(top_dir)/5_1_global_route.odb,flow/scripts/top_detail_route.tcl))
 $(eval $(call top_route_stage,5_3_repair,$(top_dir)/5_2_route.odb,flow/scripts/top_repair.tcl,slow fast,flow/scripts/route_changed.tcl flow/scripts/extract_spef.tcl))
 $(eval $(call top_route_stage,5_4_clean,$(top_dir)/5_3_repair.odb,flow/scripts/top_route_clean.tcl,slow,flow/scripts/route_changed.tcl))
+$(top_dir)/5_4_clean.odb: export CLEAN_FROM = 5_3_repair
+$(top_dir)/5_4_clean.odb: export CLEAN_STAGE = 5_4_clean
 # The post-route timing fix times the cleaned route's own wires, and its
 # changed nets are cleaned the same way.
 $(eval $(call top_route_stage,5_5_fix,$(top_dir)/5_4_clean.odb,flow/scripts/top_fix.tcl,slow fast,flow/scripts/route_changed.tcl flow/scripts/extract_spef.tcl))
-$(eval $(call top_route_stage,5_6_fix_clean,$(top_dir)/5_5_fix.odb,flow/scripts/top_fix_clean.tcl,slow,flow/scripts/route_changed.tcl))
+$(eval $(call top_route_stage,5_6_fix_clean,$(top_dir)/5_5_fix.odb,flow/scripts/top_route_clean.tcl,slow,flow/scripts/route_changed.tcl))
+$(top_dir)/5_6_fix_clean.odb: export CLEAN_FROM = 5_5_fix
+$(top_dir)/5_6_fix_clean.odb: export CLEAN_STAGE = 5_6_fix_clean
 # The second fix resizes on the first fix's cleaned route, gives clock pins
-# over the slew limit a buffer, repairs hold with a margin for flat timing,
-# and cleans its own route.
+# over the slew limit a buffer and repairs hold with a margin for flat
+# timing; its route is cleaned the same way.
 $(eval $(call top_route_stage,5_7_fix_second,$(top_dir)/5_6_fix_clean.odb,flow/scripts/top_fix_second.tcl,slow fast,flow/scripts/route_changed.tcl flow/scripts/extract_spef.tcl))
-$(eval $(call top_route_stage,6_final,$(top_dir)/5_7_fix_second.odb,flow/scripts/final.tcl,$(final_corners)))
+$(eval $(call top_route_stage,5_8_fix_second_clean,$(top_dir)/5_7_fix_second.odb,flow/scripts/top_route_clean.tcl,slow,flow/scripts/route_changed.tcl))
+$(top_dir)/5_8_fix_second_clean.odb: export CLEAN_FROM = 5_7_fix_second
+$(top_dir)/5_8_fix_second_clean.odb: export CLEAN_STAGE = 5_8_fix_second_clean
+$(eval $(call top_route_stage,6_final,$(top_dir)/5_8_fix_second_clean.odb,flow/scripts/final.tcl,$(final_corners)))
 
-$(top_dir)/6_final.odb: export FINAL_FROM = 5_7_fix_second
+$(top_dir)/6_final.odb: export FINAL_FROM = 5_8_fix_second_clean
 
 $(top_dir)/6_final.def $(top_dir)/6_final.v: $(top_dir)/6_final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
@@ -138,7 +145,7 @@ top-synth: $(top_dir)/1_synth.v
 top-floorplan: $(top_dir)/2_grid.odb
 top-place: $(top_dir)/3_placed.odb $(top_dir)/3_placed_timing.rpt $(top_dir)/top_place.png
 top-cts: $(top_dir)/4_cts.odb
-top-route: $(top_dir)/5_7_fix_second.odb
+top-route: $(top_dir)/5_8_fix_second_clean.odb
 top-final: $(top_dir)/6_final.gds
 
 # chip via points on the top's M7 straps, the power sources of its drop

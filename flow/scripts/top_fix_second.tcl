@@ -13,8 +13,8 @@
 # where a partition's output starts the path: flat timing read those paths
 # 6.3 ps worse at FF than this stage's views do (T17: -6.4 ps at
 # u_rsp_xbar.tfdb_rsp_data, where sign-off read -0.14 ps).
-# The changed nets are routed again, and the nets on that route's markers
-# are routed once more with every other wire held.
+# The changed nets are routed again; the clean-up stage after this one
+# routes the nets on that route's markers once more.
 source [file dirname [info script]]/top_load.tcl
 source [file dirname [info script]]/route_changed.tcl
 
@@ -216,5 +216,4 @@ set changed [place_changed $before]
 utl::report "fix: [llength $changed] cells new or resized"
 route_touched [touched_nets $changed] $build_dir/5_7_fix_second
 check_antennas -report_file $build_dir/5_7_antennas.rpt
-route_markers $build_dir/5_7_fix_second_drc.rpt $build_dir/5_7_fix_second_clean
 save_stage 5_7_fix_second
