@@ -115,3 +115,35 @@ repairs match T16's line for line (407 hold buffers, 20 Vt swaps, 22 slew
 buffers, 1,183 nets routed again), as the SPEF is the same. Its route did
 not: the clean-up took 27 nets on markers (T16: 31) and ended with no
 violation in 482 s (T16 ended with one).
+
+The fix stage on that route (3,821 s, 33.4 GB; T17: 4,098 s, 37.7 GB)
+started from -79.1 ps of setup and -8.9 ps of hold (T17: -78.3 and -8.9),
+made the same 49 delay cells smaller and gave 277 nets a delay cell;
+before its route it read setup +11.1 ps and hold +5.1 ps. Its clean-up took
+66 nets on markers and ended with no violation (778 s).
+
+The second fix (1,967 s, 21.5 GB) started from setup -38.1 ps (TNS
+-0.047 ns) and hold -1.2 ps, gave the same two clock pins a buffer
+(``u_regs.completion_seen`` 110.8 ps and ``scan_lockup_1_6`` 94.1 ps at
+SS), resized 18 cells (10 upsized, 8 Vt swaps), gave 104 hold endpoints
+(57 from partitions) 79 delay cells with none left, and read setup
++10.3 ps and hold +5.4 ps before routing 194 nets. Its clean-up
+(``5_8_fix_second_clean``, 487 s) took 32 nets on markers and left one:
+``Metal Spacing`` on M3 between ``VSS`` and ``fix2_hold_net_5622050`` at
+(283.305, 317.503) um, which its 16 passes did not remove (the clean-up
+routes only signal nets).
+
+The final stage (404 s) on its own extraction, all three corners in one
+session:
+
+=========  ========  =========  ========  =========
+corner     setup     setup      hold      hold
+           ``clk``   ``clk_reg`` ``clk``  ``clk_reg``
+=========  ========  =========  ========  =========
+slow       +10.6     +32.6      +6.0      +8.4
+typical    +172.9    +193.1     +6.0      +9.8
+fast       +237.9    +243.3     +3.3      +9.2
+=========  ========  =========  ========  =========
+
+(ps; flow figures, not sign-off). Its DEF holds 77,140 patches (T17:
+1,357). The picture ``doc/images/ebr_top_route.png`` is T19's.
