@@ -133,6 +133,14 @@ T17  ebr_top     19e827a     fix          -78.3   -1.5   -9.0   n/a       61   s
 T17  ebr_top     19e827a     fix clean    n/a     n/a    n/a    n/a       0    see record    n/a
 T17  ebr_top     19e827a     final        -37.6   -0.1   -0.1   n/a       n/a  see record    n/a
 E5   ebr_top     19e827a     eco final    -37.6   -0.0   -1.2   n/a       0    see record    n/a
+T18  ebr_top     dd0c3cf     fix second   -37.6   -0.1   -0.1   n/a       21   see record    n/a
+T19  ebr_top     01861a5     repair       -35.1   -0.6   -30.5  n/a       14   see record    n/a
+T19  ebr_top     01861a5     clean-up     n/a     n/a    n/a    n/a       0    see record    n/a
+T19  ebr_top     01861a5     fix          -79.1   -1.6   -8.9   n/a       59   see record    n/a
+T19  ebr_top     01861a5     fix clean    n/a     n/a    n/a    n/a       0    see record    n/a
+T19  ebr_top     01861a5     fix second   -38.1   -0.0   -1.2   n/a       20   see record    n/a
+T19  ebr_top     01861a5     2nd clean    n/a     n/a    n/a    n/a       1    see record    n/a
+T19  ebr_top     01861a5     final        +10.6   0      +3.3   n/a       n/a  see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -228,6 +236,12 @@ T17 is T16's cleaned route given the post-route fix stage of 19e827a and
 its clean-up; its fix row is the slack that the stage read before its
 edits and the violations that its route left (``runs/top_fix_first.rst``).
 E5 is the ECO stage of 19e827a on T17; its TNS is -0.048 ns.
+T18 is the second fix stage of dd0c3cf on T17's cleaned route; it stopped
+with DRT-0218 in its in-session clean-up and saved no database. T19
+rebuilds T16's routed database (``5_2_route``) through every later stage
+with the flow of 01861a5, whose repair and fix stages extract apart and
+keep the router's patches; its fix-stage rows are the slack read before
+the edits and the markers that the route left (``runs/top_fix_second.rst``).
 
 Sign-off runs
 -------------
@@ -404,3 +418,6 @@ Records
   own checks and ECO revision (E4).
 - ``top_fix_first.rst``: the cause of T16's setup and hold misses, the
   post-route fix stage and its clean-up, and T17.
+- ``top_fix_second.rst``: the second fix stage (T18), the router patches
+  that in-session extraction dropped, the ECO's register sizing, and T19
+  with its sign-off (S36) and ECO revision (E6).
