@@ -147,3 +147,78 @@ fast       +237.9    +243.3     +3.3      +9.2
 
 (ps; flow figures, not sign-off). Its DEF holds 77,140 patches (T17:
 1,357). The picture ``doc/images/ebr_top_route.png`` is T19's.
+
+Sign-off S36 on T19
+-------------------
+
+``signoff run signoff/ebr_top.toml`` from a checkout of 01861a5 whose
+``build`` is T19's, in two parts side by side with the ECO revision's
+build:
+
+- ``--only timing -j 4`` (4,228 s, 11.6 GB): corners, parasitics,
+  electrical, sdc, constrained and exceptions pass; slack passes every
+  item (36 of 37) and fails only on its pending row: setup +10.6 ps at SS
+  in ``func`` (``u_req_xbar.barrier[1]`` to ``u_req_xbar.req_data[155]``),
+  hold +3.2 ps at FF (``u_replica_buffer.head[11]`` to
+  ``u_egress.spare_data[57]``), shift setup +200.0 ps; clocks passes every
+  item (16 of 17) and fails only on its pending row: clock pin slew at TT
+  and port skew pass. Both rows are removed.
+- ``--only placement,macros,grid,routing,antenna -j 3``: placement (4 of
+  4), grid (7 of 7) and macros (15 of 15) pass, antenna is not applicable.
+  The routing check's first pass over its seven strips (tile 17) found
+  10, 2, 103, 128, 144, 38 and 0 markers, 425 in all: corner spacing on
+  M2 and M3 mostly, then ``Lef58EolKeepOut`` and
+  ``Lef58SpacingEndOfLine`` (T17: more than 40,000, nearly all
+  ``Min Area``). In the first strip 9 of the 10 lie between a net that a
+  repair or fix stage added (``net18150``, ``fix_hold_net_*``) and an
+  older net; the first, at (36.892, 202.968) um on M2, is the patch at the
+  end of ``net18150``'s M2 wire against ``_02235_``'s M2 wire, which the
+  stage's route held as fixed special shapes. The flow's router reported
+  none of them.
+
+Not run on T19: drc, lvs, power, ir; the bench, coverage and mutant
+checks (CI runs them on the RTL); equiv, rtl, structure, gatesim,
+crossings, size and design, which passed on T17 (S34).
+
+Own checks on T19 (S36's layout and parasitics, with R10 and R11; R10's
+parasitics written again by ``signoff run signoff/ebr_bank.toml --only
+parasitics``, 286 s):
+
+- flat timing passes in both modes at SS, TT and FF: func setup +8.0,
+  +172.9 and +242.8 ps, hold +6.4, +6.0 and +3.2 ps; shift setup +235.3,
+  +424.6 and +524.5 ps, hold +6.4, +6.0 and +2.0 ps;
+- the clock tree fails: ``clk`` insertion 617.8 ps at
+  ``u_table_engine.tcpl_data[24]`` (limit 600), skew 186.4 ps over 21,191
+  registers (``u_bank2`` from 431.4 ps, the top's registers 476.8 to
+  617.8 ps), ``clk_reg`` skew 124.7 ps. A probe of T17's final database
+  (same tree) counted 182 top registers arriving after 600 ps at SS, on
+  whole leaves of 30 sinks and on registers with a useful-skew clock
+  delay cell of their own; no edit of the tree was tried.
+- scan shift and idle power were not run on T19.
+
+ECO revision E6
+---------------
+
+``make eco`` at 01861a5 on T19 (4 threads): ECO stage 3,125 s and
+17.3 GB, 151 cells added, 427 resized, 56 moved (634); clean-up 686 s (6
+nets on markers, no violation left); timing session 323 s. On the flow's
+extraction at the ECO budgets: ingress in +35.8 ps setup and +2.9 ps hold,
+out +156.1 and +145.2 ps; egress in +30.3 and +28.6 ps, out +21.2 and
++162.1 ps; the whole revision setup +10.6 ps, hold -4.0 ps at FF
+(``u_egress.egr_data[23]`` to ``u_egress.spare_data[9]``'s SI pin, and
+-2.0 ps from ``u_egress.egr_data[47]`` to ``u_egress.egr_data[3]``).
+The register keeps SDFHx1_ASAP7_75t_L, so the change of the ECO stage
+did not remove the miss; its QN drives 2.3 fF on E6. The ECO stage has no
+hold repair; it was not added. E6 was not judged by ``signoff run`` and
+its cells were not counted from sign-off's frozen figures.
+
+What is left
+------------
+
+- routing: the held-wire route of the repair and fix stages leaves
+  spacing markers against the held nets that only sign-off's check
+  finds; a clean-up driven by that check's markers, routing both nets of
+  each, was not tried;
+- the tree's insertion and skew (class 1), unchanged since T16;
+- hold repair in the ECO stage;
+- drc, lvs, power and ir on T19; its hand-off views; a recorded run.

@@ -12,8 +12,8 @@ four copies of `ebr_bank` and one `ebr_repl`, 22 SRAMs in all.
 
 ![routed top level](doc/images/ebr_top_route.png)
 
-The picture is the routed top level of run T17 in `runs/runs.rst` (RTL of
-19f4145, flow of 19e827a): the four banks as a 2 x 2 cluster with
+The picture is the routed top level of run T19 in `runs/runs.rst` (RTL of
+19f4145, flow of 01861a5): the four banks as a 2 x 2 cluster with
 crossbar strips north of, between and south of its rows, the replication
 partition upright in the north-east corner, the session SRAM in the west
 column. The top's own logic sits west beside the session SRAM and east
@@ -28,15 +28,14 @@ partitions (the bank of R10, the replication partition of R11) are in
 
 Release 1.0 is the hand-off of the routed top T17 and of its ECO revision
 E5, built with the flow of 19e827a on the bank of R10 and the replication
-partition of R11; it replaces the hand-off of T15 and E3 that this page
-named before: T17 betters T15 in setup, hold, slew, port skew, equiv and
-rtl, and is worse in clock pin slew (107.3 against 81.0 ps) and in its
-tree's insertion and skew.
-It is not signed off: the partitions pass `signoff run`, the top does
-not, and the misses below stand in `signoff/pending` with their figures
-and causes. The RTL is frozen; its changes since then each name their
-reason from a report (the request crossbar in 3e5ccd5, and codings that
-keep the RTL's registers through synthesis, 056c08c to 19f4145).
+partition of R11 (hand-off H3). It is not signed off. A newer routed top,
+T19 (flow of 01861a5), meets setup and hold at sign-off and keeps the
+detailed router's patches that T14 to T17 had lost, but its hand-off views
+have not been written and its sign-off is not complete, so the release
+still names T17 and E5. The misses stand in `signoff/pending` with their
+figures and causes. The RTL is frozen; its changes since then each name
+their reason from a report (the request crossbar in 3e5ccd5, and codings
+that keep the RTL's registers through synthesis, 056c08c to 19f4145).
 
 Both partitions pass `signoff run` in both modes (`func`, `shift`) at
 the slow, typical and fast corners: `ebr_bank` on R10 (S20) and
@@ -44,62 +43,64 @@ the slow, typical and fast corners: `ebr_bank` on R10 (S20) and
 signals on M2 to M5 and leave M6 to their supply straps, so the top routes
 over them on M6 and M7.
 
-The top T16 was built from its netlist on those partitions' routed views,
-with the scan chains entering the partitions from the scan ports as the
-RTL connects them (`runs/top_scan_entry.rst`). Its global route has no
-overflowing edge and its detailed route no violation. T17 is T16's route
-given the flow's post-route fix stage (`runs/top_fix_first.rst`), which
-times the cleaned route's own extraction, swaps the delay cells that the
-repair stage had put on setup paths for the smallest cells that keep
-their hold, and gives each remaining hold miss a delay cell sized on both
-corners; its route was cleaned to no violation. `signoff run` on T17
-(S34, in parts: every check but the bench, coverage and mutants, which
-CI runs, and the DRC, LVS, power and drop checks, which were not run;
-the routing check was stopped with no verdict) passes
-lock, size, design, structure, equiv, gatesim, crossings, placement, rtl,
-levels, corners, parasitics, exceptions, constrained, sdc, electrical,
-grid and macros, and leaves open:
+The top's routed stages (`runs/top_fix_second.rst`): after the detailed
+route, a repair stage, a post-route fix stage and a second fix stage each
+time the route's own extraction and route their changed nets again, and
+each is followed by a clean-up of that route's markers. The second fix
+resizes and swaps thresholds only for setup, gives register clock pins
+over the clock slew limit a buffer of their own, and repairs hold with a
+12 ps margin on paths from partition outputs. Every stage that extracted
+in its own session had dropped the router's patches of every net that it
+did not route again (T17's final database kept 1,357 of 76,321), and
+sign-off's routing check found tens of thousands of minimum-area markers;
+the stages now extract in a session of their own. T19 rebuilds T16's
+detailed route through all of these stages.
 
-- setup in `func` at SS: -37.6 ps on 4 of 14,400 endpoints (-0.054 ns in
-  all): the relay flops of the gates of banks 1 and 0 (-37.6 and -8.9 ps),
-  from the core reset synchronizer across the die, and two egress
-  registers (-5.3 and -2.6 ps); T16 missed by 78.3 ps (S33), T15 by
-  66.0 ps (S30);
-- hold: -0.14 ps at FF on one endpoint in both modes (`u_bank0` to
-  `u_rsp_xbar.tfdb_rsp_data[69]`); T16: -8.9 ps;
-- clock pin slew at TT: 107.3 ps against 60 ps on 2 of 6,821 pins, where
-  `u_regs.completion_seen` is clocked straight from a tree trunk net with
-  26.7 fF of wire (port skew passes since T16).
+`signoff run` on T19 (S36, in two parts side by side: the timing checks,
+and placement, macros, grid, routing and antenna) passes corners,
+parasitics, electrical, placement and grid, and slack in every mode and
+corner: setup +10.6 ps at SS in `func` (`u_req_xbar.barrier[1]` to
+`u_req_xbar.req_data[155]`), hold +3.2 ps at FF (T17: setup -37.6 ps,
+hold -0.14 ps, S34), and clocks: clock pin slew and port skew pass
+(the second fix gave `u_regs.completion_seen` and `scan_lockup_1_6` a
+clock buffer each; T17: 107.3 ps at TT). Macros pass as well. Its
+routing check found 425 markers in its strips, nearly all corner spacing on M2 and M3 between a net that a
+repair or fix stage added and a neighbour that stage's route held as
+fixed shapes, which the flow's router does not report. Not run on T19:
+drc, lvs, power, ir, and the bench, coverage and mutant checks (which CI
+runs on the RTL); the logic checks (equiv, rtl, structure, gatesim,
+crossings, size, design) passed on T17 (S34) and were not run again.
 
-The own checks on T17 with R10 and R11: the clock tree reaches 617.1 ps
-of insertion on `clk` (limit 600; T15: 587.6 ps) and spreads `clk` over
-185.7 ps (limit 100; T15: 158.9 ps), `clk_reg` over 133.2 ps; its latest
-leaves are lockup latches where chains leave bank 1, reached through a
-detour from bank 1's clock branch. 16 scan chains of 1,344 to 1,346 flops
-shift; idle power is 7.32% of full load. Flat timing on T17 misses setup by
-37.6 ps at SS and hold by 6.4 ps at FF in both modes, on partition
-outputs into the top's response registers, and meets hold at SS and TT
-(T16: hold down to -37.5 ps at FF, on port paths counted from the mean
-over every level's registers).
+The own checks on T19 with R10 and R11: flat timing passes in both modes at
+every corner (setup +8.0 ps at SS in `func`, hold +2.0 ps at FF in
+`shift` and +3.2 ps in `func`; T17: -37.6 and -6.4 ps). The clock tree
+still fails: `clk` insertion 617.8 ps at `u_table_engine.tcpl_data[24]`
+(limit 600), skew 186.4 ps over all levels (limit 100) and `clk_reg` skew
+124.7 ps; T19 keeps T16's tree. Scan shift and idle power were not run on
+T19 (on T17: 16 chains of 1,344 to 1,346 flops, 7.32% of full load).
 
-The ECO revision E5 moves the egress pins to the south edge by the ECO
-stage on T17: 612 cells added, resized or moved (116, 439 and 57, of at
-most 1,500); on the flow's extraction its port paths meet the ECO
-budgets (egress +23.2 ps in and +39.0 ps out, ingress +12.0 and
-+141.4 ps at SS, hold +3.1 ps or more) and the whole revision reads setup
--37.6 ps and hold -1.2 ps on the base's own paths; its route was cleaned
-to no violation. `signoff run` on E5 (S35, the timing checks and
-frozen) passes frozen, electrical, parasitics, corners, exceptions,
-constrained and sdc, and leaves open the base's setup misses and clock
-pin slew, and hold -1.2 ps at FF on 3 scan paths among the egress
-registers, which T17 meets (the ECO stage repairs setup only); the
-own count of its cells passes (612 of 1,500).
+The ECO revision E6 is the ECO stage of 01861a5 on T19 (a stage that now
+keeps registers at their size during its port repair): 151 cells added,
+427 resized, 56 moved (634 of at most 1,500, from the stage's own log; the
+own count from sign-off's frozen figures was not run). On the flow's
+extraction its port paths meet the ECO budgets (ingress in +35.8 ps setup
+and +2.9 ps hold, out +156.1 and +145.2 ps; egress in +30.3 and +28.6 ps,
+out +21.2 and +162.1 ps) and setup is +10.6 ps, but hold misses by 4.0 ps at
+FF on straight scan paths among the egress registers
+(`u_egress.egr_data[23]` to `u_egress.spare_data[9]`'s SI pin): keeping
+the register's size did not remove the miss that E5 showed (-1.2 ps):
+the path has no delay but the register's clock-to-output, and the ECO
+changes that output's net (2.3 fF at QN on E6); the ECO stage has no hold
+repair. E6 has not been judged by `signoff run`. The
+ECO revision of release 1.0 is still E5 (S35: setup -37.6 ps from its
+base, hold -1.2 ps on the same kind of path, clock pin slew 107.3 ps).
 
 `signoff run --release` was not tried, since items are open. `make
-signoff` has not yet run end to end from a clean checkout: T16 and T17
+signoff` has not yet run end to end from a clean checkout: T17 and T19
 were built stage by stage with the committed scripts of the commits named
-in `runs/runs.rst`, in builds outside the checkout, and their hand-off
-views by `make handoff-base` and `make handoff-eco` on those databases.
+in `runs/runs.rst`, in builds outside the checkout, and the hand-off views
+of T17 and E5 by `make handoff-base` and `make handoff-eco` on those
+databases.
 
 Every known miss is listed in `signoff/pending`.
 
@@ -112,16 +113,16 @@ Every known miss is listed in `signoff/pending`.
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 20/20 (26/30 by the main bench alone) | M3, M4, M6 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.8 ps, hold +4.8 ps, 28 checks (`signoff` 1.6d) | S23, R11 at 41cccc1 |
 | `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +8.0 ps, hold +8.2 ps, 28 checks | S20, R10 at 3ad267b |
-| `ebr_top` sign-off | SIGNOFF PASS | not met on T17: setup -37.6 ps (func, SS) on 4 endpoints, hold -0.14 ps at FF on one, clock pin slew 107.3 ps at TT on 2 pins; lock, size, design, structure, equiv, gatesim, crossings, placement, rtl, levels, parasitics, corners, exceptions, constrained, sdc and electrical, grid and macros pass; routing no verdict; drc, lvs, power and ir not run on T14 to T17; record not yet recorded | S34, T17 at 19e827a |
+| `ebr_top` sign-off | SIGNOFF PASS | not met: on T19 the timing checks pass (slack, clocks, electrical, parasitics, corners, exceptions, constrained, sdc) and placement, grid and macros pass; routing finds 425 markers; drc, lvs, power and ir not run on T14 to T19; the logic checks passed on T17 (S34) and were not run on T19; record not yet recorded | S36, T19 at 01861a5; S34, T17 |
 | top global route overflow | none | T14, T15 and T16: 0 gcell edges (T13: 8,237, every one on M7 over the banks, where the global router had copied the partitions' M6 strap obstructions) | T16, G3 at efa48ce |
-| top setup, routed | no negative slack | T17: WNS -37.6 ps, TNS -0.054 ns (final stage at SS, equal to sign-off's); T16: -78.3 ps, -1.52 ns; T15: -66.0 ps | T17 at 19e827a, T16, T15 |
-| top hold, routed | no negative slack | T17: -0.14 ps at FF on one endpoint (final stage and sign-off, both modes); T16: -8.9 ps | T17, S34 |
-| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met on T17: 617.1 ps on `clk` at `u_table_engine.tcpl_data[24]`, on extracted wires at SS (T15: 587.6 ps, met) | own script on T17 |
-| skew | 100 ps | not met on T17: 185.7 ps on `clk` over all levels, `clk_reg` 133.2 ps to a lockup latch, on extracted wires at SS (T15: 158.9 and 68.4 ps) | own script on T17 |
-| port registers against the mean clock arrival | within 50 ps (sign-off clocks check) | met on T16 and T17 (T15: 67.3 ps on 4 of 317 port registers) | S33, S34 |
-| ECO revision sign-off | SIGNOFF PASS | not met on E5 (T17 with the egress moved): setup -37.6 ps on the base's 4 endpoints, hold -1.2 ps at FF on 3 egress scan paths, clock pin slew 107.3 ps at TT (the base's tree); frozen, electrical, parasitics, corners, exceptions, constrained and sdc pass; routing, drc and lvs not run | S35, E5 at 19e827a | E5 at 19e827a |
-| ECO cells added, resized or moved | at most 1,500 | 612 (116 added, 439 resized, 57 moved) on E5, from S35's frozen figures by `make check-eco-cells` (E3 on T15: 405) | E5, S35 |
-| ECO port budgets, `func` | `egr_*` 550 ps, `ing_*` 500 ps, no negative slack | E5: egress in +23.2 ps, out +39.0 ps; ingress in +12.0 ps, out +141.4 ps; hold on both +3.1 ps or more, at SS and FF on the flow's extraction | E5 |
+| top setup, routed | no negative slack | met on T19: +10.6 ps at SS in `func` (final stage and sign-off); T17: -37.6 ps; T16: -78.3 ps | S36, T19 at 01861a5 |
+| top hold, routed | no negative slack | met on T19: +3.2 ps at FF (final stage and sign-off, both modes); T17: -0.14 ps | S36, T19 |
+| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met on T19: 617.8 ps on `clk` at `u_table_engine.tcpl_data[24]`, on extracted wires at SS (T17: 617.1 ps; T15: 587.6 ps, met) | own script on T19 |
+| skew | 100 ps | not met on T19: 186.4 ps on `clk` over all levels, `clk_reg` 124.7 ps to a lockup latch, on extracted wires at SS (T15: 158.9 and 68.4 ps) | own script on T19 |
+| port registers against the mean clock arrival | within 50 ps (sign-off clocks check) | met on T16, T17 and T19 (T15: 67.3 ps on 4 of 317 port registers) | S33, S34, S36 |
+| ECO revision sign-off | SIGNOFF PASS | not met on E5 (T17 with the egress moved): setup -37.6 ps on the base's 4 endpoints, hold -1.2 ps at FF on 3 egress scan paths, clock pin slew 107.3 ps at TT (the base's tree); frozen, electrical, parasitics, corners, exceptions, constrained and sdc pass; routing, drc and lvs not run. E6 (on T19) not judged; on the flow's extraction it misses hold by 4.0 ps at FF on egress scan paths | S35, E5 at 19e827a; E6 at 01861a5 |
+| ECO cells added, resized or moved | at most 1,500 | 612 (116 added, 439 resized, 57 moved) on E5, from S35's frozen figures by `make check-eco-cells` (E3 on T15: 405); E6: 634 (151, 427, 56) by the ECO stage's own log | E5, S35; E6 |
+| ECO port budgets, `func` | `egr_*` 550 ps, `ing_*` 500 ps, no negative slack | E5: egress in +23.2 ps, out +39.0 ps; ingress in +12.0 ps, out +141.4 ps; hold on both +3.1 ps or more. E6: egress in +30.3, out +21.2 ps; ingress in +35.8, out +156.1 ps; hold +2.9 ps or more; at SS and FF on the flow's extraction | E5, E6 |
 | bank outline and utilization | square, 52% | 136.08 x 136.08 um, 51.3% placed, 52.3% final | P3, R6 |
 | replication outline and utilization | 2:1, 54% | die 64.80 x 129.60 um (2.000), 53.2% placed, 53.9% final | R11 at 41cccc1 |
 | top outline | 2:1 | 669.60 x 337.02 um (1.987) | P9 |
@@ -130,7 +131,7 @@ Every known miss is listed in `signoff/pending`.
 | scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,344 to 1,346 flops shift on T17's final netlist (with R10 and R11); bank 4 and replication 4 chains shift on R10 and R11 | own script on T17 |
 | four-state reset | no control output unknown after reset | 4 reset orders, 0 unknown samples | own script, CI |
 | idle standard-cell power | at most 15% of full load | 7.32% on the final netlists of T17, R10 and R11 (T15: 7.32%) | own script on T17 |
-| flat timing across the hierarchy | no negative slack | not met on T17: setup -37.6 ps (func, SS), met at TT and FF and in shift; hold +4.7 ps (SS) and +4.6 ps (TT) in both modes, -6.4 ps at FF in both (partition outputs into `u_rsp_xbar.tfdb_rsp_data`); T16: hold down to -37.5 ps | own script on T17 |
+| flat timing across the hierarchy | no negative slack | met on T19 in both modes at SS, TT and FF: setup +8.0 ps (func, SS), hold +2.0 ps (shift, FF); T17: setup -37.6 ps, hold -6.4 ps | own script on T19 |
 | static IR drop | 1% in a partition, 2% at the top | partitions pass their 1%; the top's sources are the chip's via points on its M7 straps (`make power-sources`) | S6, S8 |
 
 Runs are listed in `runs/runs.rst` with their commits; figures marked as
