@@ -333,13 +333,14 @@ S35  ebr_top     FAIL (clocks), open (slack)   ECO revision E5 on T17, timing ch
                                                -1.2 ps (FF, 3 egress scan paths), clock
                                                pin slew 107.3 ps; frozen and electrical
                                                pass; 612 cells of 1,500
-S36  ebr_top     FAIL (pending rows only),     T19 at 01861a5, two parts side by side: the
-                 routing open                  timing checks (4,228 s, 11.6 GB) pass: setup
+S36  ebr_top     FAIL (routing; slack and      T19 at 01861a5, two parts side by side: the
+                 clocks on pending rows only)  timing checks (4,228 s, 11.6 GB) pass: setup
                                                +10.6 ps (func, SS), hold +3.2 ps (FF), clock
                                                pin slew and port skew; slack and clocks fail
                                                only on their pending rows, now removed;
-                                               placement, grid and macros pass; routing:
-                                               425 markers in its strips (see record)
+                                               placement, grid and macros pass; routing
+                                               fails: 371 spacing violations, no open or
+                                               short
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

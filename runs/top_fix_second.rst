@@ -174,7 +174,14 @@ build:
   older net; the first, at (36.892, 202.968) um on M2, is the patch at the
   end of ``net18150``'s M2 wire against ``_02235_``'s M2 wire, which the
   stage's route held as fixed special shapes. The flow's router reported
-  none of them.
+  none of them. The check's verdict (6,624 s, 19.5 GB, after passes with
+  tiles of 17, 21 and 13): FAIL, 371 rule violations, no open and no
+  short: corner spacing 117 on M2, 193 on M3, 12 on M4 and 1 on M5,
+  ``Lef58EolKeepOut`` 36, ``Lef58SpacingEndOfLine`` 10, metal spacing 2
+  (M3, ``VSS`` to ``fix2_hold_net_5622050``, the one marker that the second
+  clean-up left; M5, ``net15781`` to ``net20762``). Some are between two
+  nets of the synthesized netlist (``_04718_`` and ``_14685_`` on M4), so
+  the held-wire cause is read on the first strip only.
 
 Not run on T19: drc, lvs, power, ir; the bench, coverage and mutant
 checks (CI runs them on the RTL); equiv, rtl, structure, gatesim,

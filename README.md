@@ -64,9 +64,12 @@ corner: setup +10.6 ps at SS in `func` (`u_req_xbar.barrier[1]` to
 hold -0.14 ps, S34), and clocks: clock pin slew and port skew pass
 (the second fix gave `u_regs.completion_seen` and `scan_lockup_1_6` a
 clock buffer each; T17: 107.3 ps at TT). Macros pass as well. Its
-routing check found 425 markers in its strips, nearly all corner spacing on M2 and M3 between a net that a
-repair or fix stage added and a neighbour that stage's route held as
-fixed shapes, which the flow's router does not report. Not run on T19:
+routing check fails with 371 rule violations and no open or short
+(6,624 s): 323 corner spacing on M2 to M5, 46 end-of-line, 2 metal
+spacing; those read in its first strip lie mostly between a net that a
+repair or fix stage added and a neighbour that the stage's route held as
+fixed shapes, which the flow's router does not report (T17: tens of
+thousands of minimum-area markers). Not run on T19:
 drc, lvs, power, ir, and the bench, coverage and mutant checks (which CI
 runs on the RTL); the logic checks (equiv, rtl, structure, gatesim,
 crossings, size, design) passed on T17 (S34) and were not run again.
@@ -113,7 +116,7 @@ Every known miss is listed in `signoff/pending`.
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 20/20 (26/30 by the main bench alone) | M3, M4, M6 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.8 ps, hold +4.8 ps, 28 checks (`signoff` 1.6d) | S23, R11 at 41cccc1 |
 | `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +8.0 ps, hold +8.2 ps, 28 checks | S20, R10 at 3ad267b |
-| `ebr_top` sign-off | SIGNOFF PASS | not met: on T19 the timing checks pass (slack, clocks, electrical, parasitics, corners, exceptions, constrained, sdc) and placement, grid and macros pass; routing finds 425 markers; drc, lvs, power and ir not run on T14 to T19; the logic checks passed on T17 (S34) and were not run on T19; record not yet recorded | S36, T19 at 01861a5; S34, T17 |
+| `ebr_top` sign-off | SIGNOFF PASS | not met: on T19 the timing checks pass (slack, clocks, electrical, parasitics, corners, exceptions, constrained, sdc) and placement, grid and macros pass; routing fails with 371 spacing violations (no open, no short); drc, lvs, power and ir not run on T14 to T19; the logic checks passed on T17 (S34) and were not run on T19; record not yet recorded | S36, T19 at 01861a5; S34, T17 |
 | top global route overflow | none | T14, T15 and T16: 0 gcell edges (T13: 8,237, every one on M7 over the banks, where the global router had copied the partitions' M6 strap obstructions) | T16, G3 at efa48ce |
 | top setup, routed | no negative slack | met on T19: +10.6 ps at SS in `func` (final stage and sign-off); T17: -37.6 ps; T16: -78.3 ps | S36, T19 at 01861a5 |
 | top hold, routed | no negative slack | met on T19: +3.2 ps at FF (final stage and sign-off, both modes); T17: -0.14 ps | S36, T19 |
