@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../flow/scripts/top_load.tcl
 source [file dirname [info script]]/port_timing.tcl
 source [file dirname [info script]]/../flow/scripts/route_changed.tcl
+source [file dirname [info script]]/../flow/scripts/route_patches.tcl
 
 set ::clock_tree_built 1
 set sdc_file $root/constraints/ebr_top_eco.sdc

@@ -2,7 +2,8 @@
 # The ECO is a stage on the base's routed database, so make still builds the
 # base from the frozen RTL and scripts, and the ECO revision from that.
 eco_dir := $(FLOW_BUILD)/ebr_top_eco
-eco_inputs := eco/ebr_top_eco.tcl eco/ebr_top_eco_clean.tcl eco/ebr_top_eco_timing.tcl eco/port_timing.tcl flow/scripts/route_changed.tcl \
+eco_inputs := eco/ebr_top_eco.tcl eco/ebr_top_eco_clean.tcl eco/ebr_top_eco_hold.tcl eco/ebr_top_eco_timing.tcl eco/port_timing.tcl \
+	flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl flow/scripts/hold_cells.tcl flow/scripts/extract_spef.tcl \
 	constraints/ebr_top_eco.sdc constraints/ebr_top.sdc \
 	flow/ebr_top/settings.tcl flow/scripts/load.tcl flow/scripts/top_load.tcl $(final_partition_views)
 # The detailed route repeats exactly only at one thread count, pinned here.
@@ -22,11 +23,14 @@ define eco_openroad
 endef
 
 # The routed timing is reported in a session of its own, because the
-# repair's false paths stay in the ECO session.
+# repair's false paths stay in the ECO session. Hold is repaired on the
+# routed ECO revision, and each route's markers are routed again.
 $(eco_dir)/6_final.odb: $(eco_dir)/6_final.sum
 	@mkdir -p $(eco_dir)/logs
 	$(call eco_openroad,eco,eco/ebr_top_eco.tcl)
-	$(call eco_openroad,eco_clean,eco/ebr_top_eco_clean.tcl)
+	ECO_ROUTE=route $(call eco_openroad,eco_clean,eco/ebr_top_eco_clean.tcl)
+	$(call eco_openroad,eco_hold,eco/ebr_top_eco_hold.tcl)
+	ECO_ROUTE=hold_route $(call eco_openroad,eco_hold_clean,eco/ebr_top_eco_clean.tcl)
 	$(call eco_openroad,eco_timing,eco/ebr_top_eco_timing.tcl)
 
 $(eco_dir)/6_final.def $(eco_dir)/6_final.v $(eco_dir)/6_final.spef: $(eco_dir)/6_final.odb

@@ -1,0 +1,87 @@
+# delay cells in front of hold misses
+# The load pins of one net that are under their hold margin share a delay
+# cell placed among them, four pins a cell. Its size is the smallest of
+# the delay cells that meets the largest margin of its pins at every loaded
+# corner while their setup keeps its own margin; where none meets it, the
+# one that gains most, and where none gains within setup's margin, none.
+# The cells are named <prefix>_<n>, their nets <prefix>_net_<n>.
+
+proc hold_pin_slack {name kind} {
+    set slack [get_property [get_pins $name] slack_$kind]
+    if {![string is double -strict $slack]} {
+        return 1e9
+    }
+    return $slack
+}
+
+# margins: a dict of endpoint pin name to its hold margin in ps
+# Returns the number of delay cells kept.
+proc insert_hold_cells {margins setup_margin prefix {delay_cells {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}} {flavour R}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set groups {}
+    dict for {name margin} $margins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::warn FLW 190 "$name: a hold miss on a port is left to the port's budget"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] - px py
+        dict lappend groups [[$iterm getNet] getName] [list $name $px $py]
+    }
+    set count 0
+    set kept 0
+    dict for {net_name entries} $groups {
+        set entries [lsort -real -index 2 [lsort -real -index 1 $entries]]
+        for {set i 0} {$i < [llength $entries]} {incr i 4} {
+            set group [lrange $entries $i [expr {$i + 3}]]
+            set loads [lmap entry $group {lindex $entry 0}]
+            set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $loads]) / $dbu}]
+            set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $loads]) / $dbu}]
+            set need [tcl::mathfunc::max {*}[lmap name $loads {dict get $margins $name}]]
+            set hold_before [tcl::mathfunc::min {*}[lmap name $loads {hold_pin_slack $name min}]]
+            set inst [insert_buffer -buffer_cell [lindex $delay_cells 0]_ASAP7_75t_$flavour \
+                -load_pins [get_pins $loads] -location [list $x $y] -buffer_name ${prefix}_$count \
+                -net_name ${prefix}_net_$count]
+            incr count
+            set buffer [get_full_name $inst]
+            if {$buffer eq ""} {
+                utl::error FLW 191 "the delay cell on $net_name has no name"
+            }
+            set best {}
+            set best_hold $hold_before
+            set chosen {}
+            foreach candidate $delay_cells {
+                replace_cell $inst ${candidate}_ASAP7_75t_$flavour
+                set hold [tcl::mathfunc::min {*}[lmap name $loads {hold_pin_slack $name min}]]
+                set setup [tcl::mathfunc::min {*}[lmap name $loads {hold_pin_slack $name max}]]
+                if {$setup < $setup_margin} break
+                if {$hold >= $need} {
+                    set chosen $candidate
+                    break
+                }
+                if {$hold > $best_hold} {
+                    set best $candidate
+                    set best_hold $hold
+                }
+            }
+            if {$chosen eq {}} {
+                set chosen $best
+            }
+            if {$chosen eq {}} {
+                remove_buffers $buffer
+                utl::report [format "hold: %s (%d pins, hold %.1f ps) left, no delay cell helps within setup's margin" \
+                    $net_name [llength $loads] $hold_before]
+                continue
+            }
+            replace_cell $inst ${chosen}_ASAP7_75t_$flavour
+            set hold [tcl::mathfunc::min {*}[lmap name $loads {hold_pin_slack $name min}]]
+            utl::report [format "hold: %s (%d pins, margin %s ps) gets %s %s, hold %.1f to %.1f ps" \
+                $net_name [llength $loads] $need $buffer $chosen $hold_before $hold]
+            incr kept
+        }
+    }
+    utl::report "hold: $count delay cells tried, $kept kept"
+    return $kept
+}
