@@ -123,9 +123,14 @@ $(top_dir)/5_9_check.odb: export CHECK_STAGE = 5_9_check
 $(eval $(call top_route_stage,5_10_check_clean,$(top_dir)/5_9_check.odb,flow/scripts/top_check_clean.tcl,slow,flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl))
 $(top_dir)/5_10_check_clean.odb: export CLEAN_FROM = 5_9_check
 $(top_dir)/5_10_check_clean.odb: export CLEAN_STAGE = 5_10_check_clean
-$(eval $(call top_route_stage,6_final,$(top_dir)/5_10_check_clean.odb,flow/scripts/final.tcl,$(final_corners)))
+# That route's own markers are routed again once more (T20: 16 markers at
+# four places, one a short, after 800 nets were routed).
+$(eval $(call top_route_stage,5_11_check_clean_second,$(top_dir)/5_10_check_clean.odb,flow/scripts/top_check_clean.tcl,slow,flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl))
+$(top_dir)/5_11_check_clean_second.odb: export CLEAN_FROM = 5_10_check_clean
+$(top_dir)/5_11_check_clean_second.odb: export CLEAN_STAGE = 5_11_check_clean_second
+$(eval $(call top_route_stage,6_final,$(top_dir)/5_11_check_clean_second.odb,flow/scripts/final.tcl,$(final_corners)))
 
-$(top_dir)/6_final.odb: export FINAL_FROM = 5_10_check_clean
+$(top_dir)/6_final.odb: export FINAL_FROM = 5_11_check_clean_second
 
 $(top_dir)/6_final.def $(top_dir)/6_final.v: $(top_dir)/6_final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
@@ -153,7 +158,7 @@ top-synth: $(top_dir)/1_synth.v
 top-floorplan: $(top_dir)/2_grid.odb
 top-place: $(top_dir)/3_placed.odb $(top_dir)/3_placed_timing.rpt $(top_dir)/top_place.png
 top-cts: $(top_dir)/4_cts.odb
-top-route: $(top_dir)/5_10_check_clean.odb
+top-route: $(top_dir)/5_11_check_clean_second.odb
 top-final: $(top_dir)/6_final.gds
 
 # chip via points on the top's M7 straps, the power sources of its drop
