@@ -124,7 +124,8 @@ $(eval $(call top_route_stage,5_10_check_clean,$(top_dir)/5_9_check.odb,flow/scr
 $(top_dir)/5_10_check_clean.odb: export CLEAN_FROM = 5_9_check
 $(top_dir)/5_10_check_clean.odb: export CLEAN_STAGE = 5_10_check_clean
 # That route's own markers are routed again once more (T20: 16 markers at
-# four places, one a short, after 800 nets were routed).
+# four places after 800 nets were routed, one a short on a cell's pins,
+# whose nets are all routed again).
 $(eval $(call top_route_stage,5_11_check_clean_second,$(top_dir)/5_10_check_clean.odb,flow/scripts/top_check_clean.tcl,slow,flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl))
 $(top_dir)/5_11_check_clean_second.odb: export CLEAN_FROM = 5_10_check_clean
 $(top_dir)/5_11_check_clean_second.odb: export CLEAN_STAGE = 5_11_check_clean_second
