@@ -134,7 +134,7 @@ six threads, and writes its database before its closing extraction,
 which drops the detailed router's patches. The script serves any level: ``ECO_FROM`` and
 ``ECO_STAGE`` name the stages that it reads and writes.
 
-The top's routed database goes through four more stages before its final
+The top's routed database goes through nine more stages before its final
 stage. The repair stage (``5_3_repair``, ``flow/scripts/top_repair.tcl``)
 extracts the route, repairs slew, then setup by threshold swaps alone,
 then hold with the delay cells freed, and slew once more on placement
@@ -177,10 +177,27 @@ the SPEF that it writes. ``extract_parasitics`` rewrites every wire that it
 reads and drops the detailed router's patches, so a stage that extracted
 in its own session and then saved its database lost them all: the top's
 detailed route had 76,321, and T17's final database 1,357. The SPEF written
-apart is the same as the one extracted in the stage's own session. The
-detailed router still does not see the patches of the nets that it is
-lent as fixed shapes, since the wire path iterator that copies them
-passes over patches.
+apart is the same as the one extracted in the stage's own session. In
+these stages the detailed router does not see the patches of the nets
+that it is lent as fixed shapes, since the wire path iterator that copies
+them passes over patches, and its own markers miss a new wire that comes
+too close to one.
+
+Three more stages therefore follow. ``5_9_check``
+(``flow/scripts/top_route_check.tcl``) runs the detailed router's checker,
+``drt::check_drc``, on every wire of the die and writes its markers as a
+report of the router's own form (T19's cleaned route: 979 markers, where
+the stage's own route had reported one). ``5_10_check_clean`` and
+``5_11_check_clean_second`` (``flow/scripts/top_check_clean.tcl``) route
+the nets on the markers of the stage before them again, as the other
+clean-ups do, but lend the held nets with their patches too
+(``flow/scripts/route_patches.tcl``, which reads the patches from a DEF of
+the database, since OpenDB's Tcl binding cannot read them). Clock nets
+keep their wires, since routing them again moves the registers' clock
+arrival (run T20: setup -3.2 ps and hold -4.9 ps at SS after its clock
+nets were routed again), and a marker of clock nets alone stays. Where a
+marker is a short on a cell's pins, every signal net on that cell's pins
+is routed again.
 
 ECO revision of the top
 -----------------------
@@ -244,6 +261,15 @@ written before extraction. A second session
 again with every other wire held, as the top's clean-up stage does; in the
 first session, after its route, the global router gave such a net a guide
 that missed two of its pins (DRT-0218). A third session
+(``eco/ebr_top_eco_hold.tcl``) repairs hold on the routed ECO revision: it
+extracts the database in a session of its own, times every path with
+``scan_en`` free at SS and FF, and puts a delay cell in front of each
+endpoint under 5 ps of hold slack (``flow/scripts/hold_cells.tcl``, the
+choice of cell that the second fix stage makes), since the egress
+registers' scan paths run straight from QN to the next register's SI pin
+on nets that the ECO routes again (E6: -4.0 ps at FF). Its changed nets
+are routed, and a fourth session takes that route's markers. Every route
+of the ECO lends the held nets with their patches. A last session
 (``eco/ebr_top_eco_timing.tcl``) extracts the routed ECO, writes its SPEF
 and reports its timing, because the repair's false paths remain in the
 first session.

@@ -6,8 +6,9 @@ eco_inputs := eco/ebr_top_eco.tcl eco/ebr_top_eco_clean.tcl eco/ebr_top_eco_hold
 	flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl flow/scripts/hold_cells.tcl flow/scripts/extract_spef.tcl \
 	constraints/ebr_top_eco.sdc constraints/ebr_top.sdc \
 	flow/ebr_top/settings.tcl flow/scripts/load.tcl flow/scripts/top_load.tcl $(final_partition_views)
-# The detailed route repeats exactly only at one thread count, pinned here.
-ECO_CORES ?= 4
+# The detailed route repeats exactly only at one thread count, pinned here;
+# eight leave room for the base's sign-off beside it (E6 took 3,125 s at four).
+ECO_CORES ?= 8
 
 $(eco_dir)/6_final.sum: $(top_dir)/6_final.odb $(final_partition_views) flow-force
 	$(call flow_stamp,$(top_dir)/6_final.odb $(top_dir)/6_final.spef $(eco_inputs))
