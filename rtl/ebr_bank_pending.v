@@ -220,9 +220,10 @@ module ebr_bank_pending #(
         entry_set[8*c +: 8] <= write_set;
         entry_way[2*c +: 2] <= {take[3*DEPTH+c] | take[2*DEPTH+c], take[3*DEPTH+c] | take[DEPTH+c]};
         entry_data[120*c +: 120] <= ({120{source[c]}} & write_data[119:0]) | ({120{source[DEPTH+c]}} & write_data[239:120]) | ({120{source[2*DEPTH+c]}} & write_data[359:240]) | ({120{source[3*DEPTH+c]}} & write_data[479:360]);
+        // every write of the entry is encoded afresh, in place or not
         if (|({take[3*DEPTH+c], take[2*DEPTH+c], take[DEPTH+c], take[c]} & write_inject_way))
           entry_inject[16*c +: 16] <= write_inject;
-        else if (!(|({take[3*DEPTH+c], take[2*DEPTH+c], take[DEPTH+c], take[c]} & write_in_place)))
+        else
           entry_inject[16*c +: 16] <= 16'd0;
       end
     end
