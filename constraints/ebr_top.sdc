@@ -66,12 +66,13 @@ set_load 10 [all_outputs]
 # port budgets
 # Every data, valid and ready port is a flop at the boundary, and the budget
 # is the delay outside the block, counted from the mean clock arrival at the
-# registers. The AXI4-Lite master runs on reg_clk, whose port arrival the
-# tree must hold to the mean of the clk_reg registers, so its ports count
-# from clk_reg.
+# registers. The AXI4-Lite master runs on reg_clk, so the register ports and
+# irq count from clk_reg_out at the reg_clk pin, and their output hold is
+# checked against the master's edge. clk_reg_out reaches no register, so
+# at_mean_arrival names the clock alone.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set register [at_mean_arrival clk_reg]
+set register [at_mean_arrival clk_reg_out]
 # The scan ports carry no data in func: scan_en holds every scan
 # multiplexer on its functional input, and the specification gives the
 # test ports a budget in shift alone (4 ns at 10 ns). Their func budget is
