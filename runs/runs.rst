@@ -141,6 +141,12 @@ T19  ebr_top     01861a5     fix clean    n/a     n/a    n/a    n/a       0    s
 T19  ebr_top     01861a5     fix second   -38.1   -0.0   -1.2   n/a       20   see record    n/a
 T19  ebr_top     01861a5     2nd clean    n/a     n/a    n/a    n/a       1    see record    n/a
 T19  ebr_top     01861a5     final        +10.6   0      +3.3   n/a       n/a  see record    n/a
+T20  ebr_top     3146ac5     check        n/a     n/a    n/a    n/a       979  see record    n/a
+T20  ebr_top     3146ac5     check clean  n/a     n/a    n/a    n/a       16   see record    n/a
+T20  ebr_top     c46f558     2nd clean    n/a     n/a    n/a    n/a       0    see record    n/a
+T20  ebr_top     c46f558     final        -3.2    n/a    -5.0   n/a       n/a  see record    n/a
+T21  ebr_top     ccb9df9     check clean  n/a     n/a    n/a    n/a       16   see record    n/a
+E6h  ebr_top     3146ac5     eco hold     +10.6   0      +5.0   n/a       0    see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -341,6 +347,11 @@ S36  ebr_top     FAIL (routing; slack and      T19 at 01861a5, two parts side by
                                                placement, grid and macros pass; routing
                                                fails: 371 spacing violations, no open or
                                                short
+S37  ebr_top     stopped, no verdict           T19, drc at 4 jobs: 24 of 529 windows in
+                                               about 70 minutes (``top_route_check.rst``)
+S38  ebr_top     stopped, no verdict           T20, layout part at 3 jobs: routing stopped
+                                               for memory after three strips with 20, 4
+                                               and 100 markers
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs
@@ -429,3 +440,6 @@ Records
 - ``top_fix_second.rst``: the second fix stage (T18), the router patches
   that in-session extraction dropped, the ECO's register sizing, and T19
   with its sign-off (S36) and ECO revision (E6).
+- ``top_route_check.rst``: the held nets' router patches, the whole-die
+  route check and its clean-ups (T20, T21), the clock nets that the
+  clean-ups moved, S37 and S38 in part, and the ECO's hold repair (E6h).
