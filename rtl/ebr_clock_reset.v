@@ -56,9 +56,10 @@ module ebr_clock_reset (
   assign reg_phase = div_q;
 
   // register reset
-  // reg_rst_n is specified at 4 clk_reg cycles. The synchronizer can shorten
-  // it by one and the register block needs one cycle of its own reset stage,
-  // so the figure keeps a margin of two cycles.
+  // reg_rst_n is specified at 4 clk_reg cycles, which take 9 clk cycles when a
+  // core reset stretches one of them. Three are not enough when a core reset
+  // aborts an outstanding table request, because the abort's SLVERR can then
+  // be left in the write response buffer, so the figure has no spare cycle.
   ebr_sync u_register_sync (
     .clk(clk_reg),
     .d(reg_rst_n),
