@@ -202,13 +202,15 @@ Every flop is reset synchronously, because the kit's scan flops have no
 reset pin, so ``clk`` must run while either reset is asserted. ``clk_reg``
 keeps running through both resets.
 
-=============  ======================================  ===========================
-reset          minimum length                          wire from the pin
-=============  ======================================  ===========================
-``rst_n``      8 cycles of ``clk``                     at most 1,000 ps to the
-                                                       first synchronizer stage
-``reg_rst_n``  4 cycles of ``clk_reg`` (8 of ``clk``)  as ``rst_n``
-=============  ======================================  ===========================
+=============  ========================================  ===========================
+reset          minimum length                            wire from the pin
+=============  ========================================  ===========================
+``rst_n``      8 cycles of ``clk``                       at most 1,000 ps to the
+                                                         first synchronizer stage
+``reg_rst_n``  4 cycles of ``clk_reg`` (9 cycles of      as ``rst_n``
+               ``clk``, since a core reset can stretch
+               one of them)
+=============  ========================================  ===========================
 
 The resets may be asserted and released in any order and together. After
 ``rst_n`` every bank clears the forwarding database in 256 cycles, and

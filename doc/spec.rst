@@ -310,8 +310,16 @@ before the reset acts is seen by the table engine on the next ``clk_reg``
 edge, and the engine's busy flag reaches the register block on the edge
 after that. The reset must still be asserted there, so that the AXI readies
 are held low from the busy flag and not from a stale idle. With one cycle
-for the synchronizer that is 3 cycles, and the specified minimum is **4
-cycles of** ``clk_reg`` (8 cycles of ``clk``).
+for the synchronizer that is 3 cycles.
+
+Three cycles are not enough when a core reset aborts the outstanding
+request. The register block can push the abort's SLVERR on the third edge
+on which the synchronizer takes ``reg_rst_n`` low, and the synchronized reset
+clears the write response buffer only from the fourth. That edge must still
+fall within the reset, or ``s_axil_bvalid`` is high after both pins have
+risen although no write is outstanding. The specified minimum is therefore
+**4 cycles of** ``clk_reg`` (9 cycles of ``clk``, since a core reset can
+stretch one of them), and it carries no spare cycle.
 
 The resets may be asserted and released in any order and together. A reset
 shorter than its minimum has no defined result.
