@@ -517,8 +517,10 @@ offered back to back are flooded over a list of many members and
 The latency assertion requires that the unicast descriptor of a header is
 first shown on ``egr_valid`` no later than cycle 16, counting the ingress
 handshake as cycle 0. It is checked in every testbench run and applies to
-every unicast without a bank conflict, that is, no other request went to
-the same bank in the four cycles before its lookup, its source session had
+every unicast without a bank conflict, that is, no other request reached
+the same bank in the four cycles before its lookup and no earlier request
+or write of that bank was still waiting when the lookup arrived, its source
+session had
 no older header outstanding, and ``egr_ready`` was high from its bank result
 to its handshake. A unicast is also held to 16 cycles only when no older
 header was waiting for bank credits ahead of it, because the classifier
