@@ -119,10 +119,16 @@ four for an aging step or a table write. A scrub takes an entry at its
 decision, and only if one is free after every reservation. The buffer
 drains in cycles without a read, and drains take priority over reads while
 fewer than four entries are free. A learn issued with no free entry is
-dropped and counted, a scrub with no free entry is skipped and counted, and
-an aging step waits until four entries are free. Lookups are never dropped.
-A single-bit error is corrected and scrubbed back. A double-bit error reads
-as an invalid way and is counted.
+dropped and counted, and an aging step waits until four entries are free.
+Lookups are never dropped.
+
+A single-bit error is corrected and scrubbed back. A decision scrubs every
+way with a corrected error, in way order, while entries are free (an aging
+step or a table write scrubs all of them), and a read that leaves one
+unscrubbed counts once in ``SKIP_COUNT``. A double-bit error reads as an
+invalid way and is counted. A way that the buffer holds is taken from the
+buffer. The error of its stored word is then neither counted nor scrubbed
+by that read, and a table read returns the buffered entry with status 0.
 
 ``PENDING_DEPTH`` is a parameter of ``ebr_bank`` between 4 and 16, and it
 is set to 4. That is the depth whose synthesized bank comes nearest the
