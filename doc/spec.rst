@@ -346,7 +346,22 @@ was being shown. This is the only case in which ``egr_valid`` falls without
 a handshake. Every bank then writes invalid entries to all 256 sets (256
 cycles) before ``ready`` rises, and ``ing_ready`` rises only when every bank
 is ready and ``CTRL.enable`` is 1. The counters are cleared. The register
-block keeps its configuration.
+block keeps its configuration and ``IRQ_STATUS``.
+
+The timing of a core reset at the ports is counted in ``clk`` cycles from
+the cycle in which ``rst_n`` changes at the pin (cycle 0). The first synchronizer flop takes the new
+level on the edge that ends cycle 0 at the earliest and cycle 2 at the
+latest, which allows 1,000 ps of wire from the pin and one missed edge. The
+synchronized reset follows one cycle later. After an assertion it forces
+``ing_ready`` and ``egr_valid`` low on the next edge, and both are low from
+cycle 5. After a release, the partition reset register in the top and the
+register at the bank's ``rst_n`` port take two more cycles, the sweep 256
+and the ``ready`` flop one, and every bank raises ``ready`` by cycle 263.
+The top registers the four ``ready`` outputs and then their AND, and
+``core_ready`` is 1 from cycle 265. The register block takes read data on
+the ``clk_reg`` edge two cycles after the edge of the address handshake, so
+a ``STATUS`` read whose handshake is taken at the end of cycle 263 or later
+returns ``core_ready`` 1.
 
 Every header accepted before the reset whose last descriptor had not left
 is lost, together with any of its descriptors not yet sent. The bridge never
