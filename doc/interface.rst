@@ -315,8 +315,16 @@ address  name              access  fields
 0x0000   ``ID``            RO      0x45420100
 0x0004   ``CTRL``          RW      0 enable, 1 aging enable, 2 learn enable
 0x0008   ``STATUS``        RO      0 core ready (reset and sweep done),
-                                   1 table request busy
-0x000C   ``AGE_PERIOD``    RW      core cycles between aging ticks (0: none)
+                                   1 table request busy. With
+                                   ``s_axil_bready`` and ``s_axil_rready``
+                                   held high, busy reads 1 when the read's
+                                   address handshake is at least one
+                                   ``clk_reg`` cycle after the ``TBL_CMD``
+                                   handshake and at least two before that
+                                   write's ``bvalid`` first rises, and 0
+                                   when it is later.
+0x000C   ``AGE_PERIOD``    RW      31:0 core cycles between aging ticks
+                                   (0: none)
 0x0010   ``IRQ_STATUS``    RW1C    0 ECC corrected, 1 ECC uncorrectable,
                                    2 learn dropped, 3 list parity error,
                                    4 table request answered SLVERR
@@ -328,7 +336,8 @@ address  name              access  fields
                                    3 list node); a write starts a request
 0x0024   ``TBL_INDEX``     RW      context: session (10:0); FDB: way (1:0),
                                    set (9:2), bank (11:10); head: network
-                                   instance (7:0); node: node (9:0)
+                                   instance (7:0); node: node (9:0). Bits
+                                   above the table's field are ignored.
 0x0028   ``TBL_STATUS``    RO      1:0 error of the last read: 0 clean,
                                    1 corrected, 2 uncorrectable or parity
 0x0030   ``TBL_DATA0``     RW      data bits 31:0
@@ -348,14 +357,21 @@ address  name              access  fields
 0x0060   ``PAR_COUNT``     RO      list parity errors
 =======  ================  ======  ===========================================
 
+A write changes only the bytes whose ``s_axil_wstrb`` bit is set. Bits
+outside the listed fields read 0, and writes to them are ignored. A write
+to a read-only register is ignored and answered OKAY. After a register
+reset every register but ``ID``, ``STATUS`` and the counters reads 0, and
+no header is accepted until software sets ``CTRL.enable``. ``irq`` is high
+while any bit of ``IRQ_STATUS`` that is enabled is set.
+
 The counters are 32 bits, wrap, and are cleared by a core reset.
 ``CORR_COUNT``, ``UNCORR_COUNT`` and ``SKIP_COUNT`` count one for each read
 of a context word or of an FDB set that has such an error, however many ways
-of the set have it. A write to a read-only register is ignored and answered
-OKAY.
-``CTRL.enable`` is 0 after a register reset, so no header is accepted until
-software sets it. ``irq`` is high while any bit of ``IRQ_STATUS`` that is
-enabled is set.
+of the set have it. Table reads count their errors in ``CORR_COUNT``,
+``UNCORR_COUNT`` and ``PAR_COUNT`` and set ``IRQ_STATUS`` as the pipeline's
+reads do. A descriptor is counted in ``UCAST_COUNT`` or ``DROP_COUNT`` when
+it enters the two-entry egress output buffer, so these counts can lead the
+handshakes by two.
 
 A table request is made by writing ``TBL_CMD``. Every write to ``TBL_CMD``
 starts a request, whatever ``s_axil_wstrb`` holds. The write response of
@@ -364,14 +380,17 @@ The data of a table write is taken from ``TBL_DATA0`` to ``TBL_DATA3`` (context:
 bits 31:0; FDB: the 120-bit entry; head: bits 30:0; node: bits 62:0), and
 the data of a table read is returned there, with its error status in
 ``TBL_STATUS``. The read data holds the data bits only, never the check or
-parity bits. ``ECC_INJECT`` flips the enabled bits of the stored word of
-the next table write (context: bits 38:0; FDB: bits 127:0; lists: the word
-with its parity). Its enables return to 0 only when a table write request
-is sent to the table engine. A table read, or a write answered SLVERR
-because ``STATUS.core_ready`` is 0, leaves them set. A request made while
-``STATUS.core_ready`` is 0 is answered SLVERR and changes no table. A
-request that is outstanding when a core reset acts is answered SLVERR too,
-but it may already have written the context or a list (see Ordering).
+parity bits. A table read writes all four ``TBL_DATA`` registers, with 0 in
+every bit that its word lacks. ``ECC_INJECT`` flips the enabled bits of the
+stored word of the next table write (context: bits 38:0; FDB: bits 127:0;
+lists: the word with its parity). Bit A and bit B must differ when both are
+enabled. A position beyond the stored word flips nothing. The enables
+return to 0 only when a table write request is sent to the table engine. A
+table read, or a write answered SLVERR because ``STATUS.core_ready`` is 0,
+leaves them set. A request made while ``STATUS.core_ready`` is 0 is
+answered SLVERR and changes no table. A request that is outstanding when a
+core reset acts is answered SLVERR too, but it may already have written the
+context or a list (see Ordering).
 
 Ordering
 --------
