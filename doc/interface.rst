@@ -147,7 +147,8 @@ bits        width   field
 79          1       valid
 80          1       static (never aged, moved or replaced by a learn)
 84:81       4       age
-119:85      35      spare, written 0 by learning, stored and returned
+119:85      35      spare, stored and returned, written 0 by a learn that
+                    inserts and kept by a refresh or a station move
 ==========  ======  =====================================================
 
 The key is bits 67:0. Its bank and set come from a 10-bit hash: the key,
@@ -168,6 +169,8 @@ static. A learn that misses takes the first invalid way, else the non-static
 way of the greatest age (the lowest way number among equals); with four
 static ways it is dropped and counted. An aging step adds 1 to the age of
 every valid non-static way of a set, and invalidates a way whose age was 15.
+Only the valid bit of an entry invalidated by aging or written by the reset
+sweep is specified.
 
 A header whose lookup hits gets one unicast descriptor to the session of the
 entry, or one drop descriptor when that session is its own source session. A
@@ -529,15 +532,16 @@ request is outstanding. A read of ``TBL_DATA0`` to ``TBL_DATA3`` or
 are outstanding together may be served in either order.
 
 An event in the same cycle as a write that clears its ``IRQ_STATUS`` bit
-leaves the bit set. A counter read returns a value that includes every event
-counted before the read's address handshake, and whether events of the
-following cycles are included is free.
+leaves the bit set. A counter read includes every header accepted and every
+descriptor handed over at least 4 cycles before the read's address
+handshake, and whether later events are included is free.
 
 Once the response to a write that clears ``CTRL.enable`` has been taken,
 no header is accepted. Headers already accepted are processed with the configuration
-that they were classified under, and a change of ``CTRL.learn`` or
+that they were classified under. A change of ``CTRL.learn`` or
 ``CTRL.aging`` applies to headers and ticks from some cycle after the write,
-which is free.
+which is free, and at the latest to every header accepted, and every tick,
+after the write's ``bvalid`` first rises.
 
 Egress order
 ~~~~~~~~~~~~
