@@ -1,15 +1,20 @@
 #!/usr/bin/env bash
 # The bench's check that the table engine holds its request until the
 # request crossbar takes it must fail when the engine drops tfdb_valid one
-# cycle after raising it, whatever tfdb_ready says.
+# cycle after raising it, whatever tfdb_ready says. The broken copy goes
+# through tb/run_bench.sh, so that the bench build of make bench and CI is
+# the one shown to carry the check.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 
+# a copy of what the bench script reads
 work=$root/build/bench_bad/table_hold
 rm -rf "$work"
-mkdir -p "$work/rtl"
-cp rtl/*.v "$work/rtl/"
+mkdir -p "$work/tests"
+cp -r design.json model rtl tb "$work/"
+cp -r tests/cases "$work/tests/"
+
 python3 - "$work/rtl/ebr_table_engine.v" <<'PY'
 import sys
 path = sys.argv[1]
@@ -23,21 +28,19 @@ open(path, "w").write(text.replace(old, """          begin
 PY
 [ $? -eq 0 ] || { echo "FAIL: the bad input was not made"; exit 1; }
 
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DEBR_GATE_CHECKS -DEBR_GATE_INPUT_CHECKS \
-  --top-module ebr_tb -Itb -Mdir "$work/obj" -o ebr_tb \
-  tb/ebr_tb.sv "$work"/rtl/*.v tb/models/fakeram_models.v tb/models/asap7_icg.v > "$work/build.log" 2>&1
-if [ ! -x "$work/obj/ebr_tb" ]; then
-  tail -20 "$work/build.log"
-  echo "FAIL: the bench did not build"
+bash "$work/tb/run_bench.sh" fdb > "$work/bench.log" 2>&1
+status=$?
+cat "$work/bench.log"
+log=$work/build/bench/run.fdb.log
+if [ ! -x "$work/build/bench/obj/ebr_tb" ] || [ ! -f "$log" ]; then
+  echo "FAIL: the bench did not build or run"
   exit 1
 fi
-timeout 120 "$work/obj/ebr_tb" +test=fdb +period_ns=1 > "$work/run.log" 2>&1
-grep -E "ERROR|BENCH" "$work/run.log" | head -5
-if grep -q "^BENCH PASS" "$work/run.log"; then
+if [ $status -eq 0 ] || grep -q "^BENCH PASS" "$log"; then
   echo "FAIL: the bench passes with the table request dropped early"
   exit 1
 fi
-if ! grep -q "request crossbar holds a table request that the table engine no longer presents" "$work/run.log"; then
+if ! grep -q "request crossbar holds a table request that the table engine no longer presents" "$log"; then
   echo "FAIL: the bench fails for another reason"
   exit 1
 fi
