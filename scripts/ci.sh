@@ -45,12 +45,18 @@ step function_ebr_top signoff run signoff/ebr_top.toml --only lock,design,bench,
   done
 } &
 
-# four-state reset simulation and the bad-input tests
+# four-state reset simulation, the bench on the RTL and the bad-input tests
 # reset_x empties build/reset_x, where its bad-input test works, so the two
 # run in turn.
 {
   step reset_x scripts/reset_x.sh
   step reset_x_bad_input bash tests/reset_x/reset_removed.sh
+
+  # The gate input and table-hold checks read RTL names that the netlists of
+  # the gatesim and mutant runs lack, so signoff's benches leave them out and
+  # make bench runs them on the RTL.
+  export BENCH_JOBS=$(share 1 5)
+  step bench_rtl make bench
   step table_hold_bad_input bash tests/bench/table_hold_bad.sh
 
   # the ECO revision's configuration, and its cell count check on bad input

@@ -161,14 +161,20 @@ and 26,000) are twice the requirements' estimates of 20,000, 19,000 and
 
 The test command is `make ci` (what `.ci/run` calls). It runs, for every
 level, `signoff run --only lock,design,bench,mutants,coverage`, the
-four-state reset simulation and its bad-input test, the bank flow through
-global placement with the floorplan check, `signoff run --early` on every
-level and the floorplan check's own bad-input test, and closes with a line
-of passed and failed steps. The function checks and the flow run side by
-side, and the steps share the cores that the run may use (`nproc`, or
-`CI_CORES`). Each step has its log in `build/ci/`. A clean clone of
-6c3c2b7 passed all 17 steps in 8 min 54 s on this 15-core machine with
-nothing else running.
+four-state reset simulation and its bad-input test, the top-level bench on
+the RTL with its gate input and table-hold checks (`make bench`) and the
+table-hold check's bad-input test, the validation of the ECO
+configuration, the ECO cell count check's bad-input test, the bank flow
+through global placement with the floorplan check, `signoff run --early`
+on every level and the floorplan check's own bad-input test, and closes
+with a line of passed and failed steps. The benches of `signoff` leave the
+gate input and table-hold checks out, because the netlists of the gatesim
+and mutant runs lack the RTL names that those checks read. The function
+checks and the flow run side by side, and the steps share the cores that
+the run may use (`nproc`, or `CI_CORES`). Each step has its log in
+`build/ci/`. A clean clone of 6c3c2b7 passed all 17 steps of that time in
+8 min 54 s on this 15-core machine with nothing else running. The
+`make bench` step took 108 s at `CI_CORES=5`, which gives it one job.
 
 | command | does |
 |---|---|
@@ -176,8 +182,8 @@ nothing else running.
 | `make handoff-base`, `make handoff-eco` | the hand-off views of one revision |
 | `make eco` | the ECO revision from the base's routed database into `build/ebr_top_eco/` |
 | `make pin-tables` | copies the generated pin tables that `doc/integration.rst` includes into `doc/` |
-| `make signoff` | `make`, then `signoff run` on every level (the two partitions side by side) and the project's own checks; writes each step's wall time to `build/signoff/times.txt` and fails if any step fails |
-| `make bench` | top-level bench, every run, with Verilator |
+| `make signoff` | `make`, then `signoff run` on every level (the two partitions side by side), `make bench` and the project's own checks; writes each step's wall time to `build/signoff/times.txt` and fails if any step fails |
+| `make bench` | top-level bench on the RTL, every run and every check, with Verilator (`BENCH_JOBS` build jobs, 3 by default) |
 | `make unit` | unit benches of the partitions and the control units |
 | `make model` | Murphi models and their seeded faults (about 7 minutes, not in CI) |
 | `make bank-final`, `make repl-final`, `make top-final` | one level through routing and GDS into `build/LEVEL/` |
