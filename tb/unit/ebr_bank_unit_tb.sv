@@ -369,6 +369,64 @@ module ebr_bank_unit_tb;
     end
   endtask
 
+  // A table write with injected flips, then a learn of its key at the given
+  // distance. At depth 4 the learn can be dropped by the write's reservation,
+  // and the flips then stay in the stored word as written.
+  task automatic learn_behind_injection(input [7:0] set, input [119:0] written, input [15:0] inject,
+                                        input integer flips, input [10:0] session, input integer distance);
+    integer done;
+    integer drops;
+    integer first;
+    integer dropped;
+    reg [1:0] wanted;
+    begin
+      wait_idle;
+      drops = drops_seen;
+      done = table_done;
+      first = cycle;
+      model[set*4] = written;
+      send(2'd3, set, 2'd0, written, inject);
+      idle_cycles(distance - 1);
+      model_learn(set, written[67:0], session);
+      send(2'd1, set, 2'd0, {41'd0, session, written[67:0]}, 16'd0);
+      if (DEPTH > 4)
+        lookup(set, written[67:0]);
+      while (table_done == done)
+        @(posedge clk);
+
+      // read once the learn is decided
+      while (cycle < first + 14)
+        @(posedge clk);
+      dropped = drops_seen != drops;
+      if (dropped) begin
+        if (DEPTH > 4)
+          fail("learn behind an injected table write dropped");
+        model[set*4] = flips > 1 ? 120'd0 : written;
+      end
+      wanted = dropped ? flips[1:0] : 2'd0;
+      table_read(set, 2'd0);
+      if (table_status != wanted || (wanted != 2'd2 && table_data != model[set*4])) begin
+        $display("set %0d, learn %0d cycles behind the table write: status %0d, age %0d, session %0d, expected status %0d, age %0d, session %0d",
+                 set, distance, table_status, table_data[84:81], table_data[78:68], wanted, model[set*4][84:81],
+                 model[set*4][78:68]);
+        fail("entry written again behind an injected table write");
+      end
+
+      // drained word, and lookups of the key
+      wait_idle;
+      table_read(set, 2'd0);
+      wanted = dropped && flips > 1 ? 2'd2 : 2'd0;
+      if (table_status != wanted || (wanted != 2'd2 && table_data != model[set*4])) begin
+        $display("set %0d after the drain: status %0d, expected %0d", set, table_status, wanted);
+        fail("drained entry behind an injected table write");
+      end
+      lookup(set, written[67:0]);
+      wait_idle;
+      if (!dropped || flips == 1)
+        check_set(set);
+    end
+  endtask
+
   // tests
   integer index;
   integer distance;
@@ -608,6 +666,17 @@ module ebr_bank_unit_tb;
     learn(set, make_key(1301), 11'd81);
     wait_idle;
     check_set(set);
+
+    // a later write of an injected entry is encoded afresh: a refresh with
+    // one flip, a station move with two, at distances 1 to 4
+    drops_before = drops_seen;
+    for (distance = 1; distance <= 4; distance = distance + 1) begin
+      entry = make_entry({8'd91, 12'd792, 48'h906e541da5a6 + distance}, 11'd479, 1'b0, 4'd9, 35'd0);
+      learn_behind_injection(8'd230 - distance, entry, {8'd0, 1'b1, 7'd17}, 1, 11'd479, distance);
+      entry = make_entry({8'd91, 12'd792, 48'h906e541da5b6 + distance}, 11'd479, 1'b0, 4'd9, 35'd0);
+      learn_behind_injection(8'd240 + distance, entry, {1'b1, 7'd101, 1'b1, 7'd17}, 2, 11'd480 + distance, distance);
+    end
+    $display("learns behind injected table writes: %0d dropped", drops_seen - drops_before);
 
     // aging: sixteen scans invalidate an entry that is never refreshed
     set = 8'd230;
