@@ -157,6 +157,9 @@ module ebr_tb;
   `include "ebr_tb_gate_inputs.svh"
   `include "ebr_tb_rtl_checks.svh"
 `endif
+`ifdef EBR_LATENCY_CHECKS
+  `include "ebr_tb_latency.svh"
+`endif
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));

@@ -53,6 +53,7 @@
   int unsigned header_alternative [int unsigned];
   int alternatives_taken = 0;
   longint header_accepted [int unsigned];
+  bit header_alone [int unsigned];
   bit header_stale [int unsigned];
   bit header_done [int unsigned];
   int unsigned session_queue [2048][$];
@@ -81,7 +82,9 @@
     return text;
   endfunction
 
-  // bank requests as seen by the latency rule, counted from the ingress handshake
+  // Bank requests as seen by the latency rule, predicted from the case and
+  // counted from the ingress handshake. A bench that may reach inside dut
+  // observes them at the bank ports instead (EBR_LATENCY_CHECKS).
   longint bank_last_request [4] = '{-100, -100, -100, -100};
   longint bank_free [4] = '{0, 0, 0, 0};
   longint bank_last_issue [4] = '{-100, -100, -100, -100};
@@ -144,6 +147,7 @@
     header_flags[handle] = flags;
     header_alternative[handle] = alternative;
     header_accepted[handle] = cycle;
+    header_alone[handle] = session_queue[session].size() == 0;
     session_queue[session].push_back(handle);
     outstanding++;
     accepted_total++;
@@ -167,6 +171,7 @@
     header_flags.delete(handle);
     header_alternative.delete(handle);
     header_accepted.delete(handle);
+    header_alone.delete(handle);
     header_done[handle] = 1'b1;
     outstanding--;
   endfunction
@@ -211,6 +216,10 @@
     if (data !== wanted)
       fail($sformatf("descriptor %0d of header %08h: got %s, expected %s", position, handle, describe(data),
                      describe(wanted)));
+`ifdef EBR_LATENCY_CHECKS
+    if (data[56:55] == 2'd0)
+      judge_latency(handle, data, seen);
+`else
     if (data[56:55] == 2'd0 && (header_flags[handle] & FLAG_LATENCY) != 0
         && egress_low_last < header_accepted[handle] + 10) begin
       int latency = int'(seen - header_accepted[handle]) + 1;
@@ -220,6 +229,7 @@
       if (latency > LATENCY_LIMIT)
         fail($sformatf("unicast latency %0d cycles over %0d: %s", latency, LATENCY_LIMIT, describe(data)));
     end
+`endif
     if ((header_flags[handle] & FLAG_REPLICA_WINDOW) != 0)
       window_mark(0, cycle);
     if ((header_flags[handle] & FLAG_PAIR_WINDOW) != 0)
@@ -251,6 +261,7 @@
     header_flags.delete();
     header_alternative.delete();
     header_accepted.delete();
+    header_alone.delete();
     for (int session = 0; session < 2048; session++)
       session_queue[session].delete();
     outstanding = 0;

@@ -135,6 +135,8 @@
     axi_random = 1'b1;
     for (int label = 1; label <= 10; label++)
       run_segment(label);
+    if (latency_count == 0)
+      fail("no unicast latency was judged");
   endtask
 
   task automatic check_sweep_request(input int response, input string what);

@@ -35,10 +35,11 @@ if git rev-parse --is-inside-work-tree > /dev/null 2>&1 && ! git diff --quiet --
   echo "run_bench: note: tests/cases differs from the committed files"
 fi
 
-# these builds are RTL only, so they also check the root gates from inside
+# these builds are RTL only, so they also check the root gates and the
+# unicast latency from inside
 jobs=${BENCH_JOBS:-3}
 start=$(date +%s.%N)
-verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -DEBR_GATE_CHECKS -DEBR_GATE_INPUT_CHECKS \
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -DEBR_GATE_CHECKS -DEBR_GATE_INPUT_CHECKS -DEBR_LATENCY_CHECKS \
   --top-module ebr_tb -Itb -Mdir "$build/obj" -o ebr_tb \
   tb/ebr_tb.sv rtl/*.v tb/models/fakeram_models.v tb/models/asap7_icg.v \
   > "$build/build.log" 2>&1
