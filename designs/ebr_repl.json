@@ -76,7 +76,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_reset",
-      "+test=order +seed=7",
+      "+test=latency",
       "+test=both_reset +seed=3"
     ]
   },

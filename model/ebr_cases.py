@@ -341,7 +341,7 @@ class Case:
 class World:
     """Sessions of some network instances, each with its own stations."""
 
-    def __init__(self, case, instances, first_node=0):
+    def __init__(self, case, instances, first_node=0, list_size=None):
         self.case = case
         self.sessions = {}
         self.stations = []
@@ -349,7 +349,7 @@ class World:
         for ni, mode, vlan, sessions in instances:
             for session in sessions:
                 case.context(session, ni, mode, vlan)
-            node = case.member_list(ni, sessions, node)
+            node = case.member_list(ni, sessions[:list_size], node)
             self.sessions[ni] = sessions
         self.next_node = node
 
@@ -1441,8 +1441,69 @@ def both_reset():
     case.save()
 
 
+def latency():
+    case = Case("latency", 73)
+    case.label(1)
+    case.start()
+
+    # two network instances that flood over two members, and invalid contexts
+    others = case.random.sample([session for session in range(2048) if session not in (79, 363, 1700, 2047)], 16)
+    invalid = [1700] + others[13:]
+    for session in invalid:
+        case.context(session, 0x90, 0, 900, valid=0)
+    world = World(case, [(0x91, 0, 792, [363, 2047] + others[0:6]), (0x92, 0, 793, [79] + others[6:13])],
+                  list_size=2)
+    world.learn_all(per_session=3, gap=6)
+    case.drain()
+    case.check_counters()
+
+    def destination(session):
+        known = [station for station in world.known(session) if station[0] != session]
+        return case.random.choice(known)[1]
+
+    # unicasts between learned stations, drops at classification and
+    # broadcasts over two members, without learning
+    case.label(2)
+    case.write(REG_CTRL, CTRL_ENABLE)
+    for index in range(3000):
+        choice = case.random.random()
+        session, mac = case.random.choice(world.stations)
+        if choice < 0.45:
+            case.header(session, destination(session), mac, gap=0, **world.tags(session))
+        elif choice < 0.75:
+            case.header(case.random.choice(invalid), case.mac(), case.mac(), gap=0)
+        else:
+            case.header(session, BROADCAST, mac, gap=0, **world.tags(session))
+    case.drain()
+    case.check_counters()
+
+    # Unicasts that each learn a new source. The sources avoid the sets of
+    # the learned stations, because a learn that the bank drops would leave
+    # the model's victim in place there.
+    case.label(3)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_LEARN)
+    station_places = set()
+    for session, mac in world.stations:
+        ni, vlan = case.model.resolve(header_word(session, 0, mac, 0, **world.tags(session)))
+        station_places.add(fdb_place(fdb_key(ni, vlan, mac)))
+    for index in range(800):
+        session = case.random.choice(world.stations)[0]
+        ni, vlan = case.model.resolve(header_word(session, 0, 0, 0, **world.tags(session)))
+        source = case.mac()
+        while fdb_place(fdb_key(ni, vlan, source)) in station_places:
+            source = case.mac()
+        case.header(session, destination(session), source, gap=0, **world.tags(session))
+    case.drain()
+    case.check_counters(skip=("ldrop",))
+    for session, mac in world.stations[:12]:
+        ni, vlan = case.model.resolve(header_word(session, 0, mac, 0, **world.tags(session)))
+        case.find(fdb_key(ni, vlan, mac), session)
+    case.save()
+
+
 def main():
-    for generator in (workload, flood, long_list, order, ecc, fdb, registers, core_reset, reg_reset, both_reset):
+    for generator in (workload, flood, long_list, order, ecc, fdb, registers, core_reset, reg_reset, both_reset,
+                      latency):
         generator()
 
 

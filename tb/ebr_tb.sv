@@ -198,6 +198,7 @@ module ebr_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "both_reset": test_both_reset();
+      "latency": test_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain(20000);

@@ -82,6 +82,25 @@
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
   endtask
 
+  // headers offered in every cycle with egr_ready high, without learning
+  // and then with a new source in every header
+  task automatic test_latency();
+    egress_mode = 0;
+    run_segment(1);
+    for (int label = 2; label <= 3; label++) begin
+      int judged = latency_count;
+      int worst = latency_max;
+      latency_max = 0;
+      run_segment(label);
+      $display("segment %0d: unicast latency judged on %0d descriptors, at most %0d cycles", label,
+               latency_count - judged, latency_max);
+      if (latency_count == judged)
+        fail($sformatf("no unicast latency was judged in segment %0d", label));
+      if (worst > latency_max)
+        latency_max = worst;
+    end
+  endtask
+
   task automatic test_flood();
     int accepted_before;
     int interval;
