@@ -169,8 +169,16 @@ classifier as a credit when the entry is freed. Each entry records its
 predecessor, the youngest older live entry of the same source session.
 
 A unicast or drop descriptor leaves once its predecessor has been freed.
-Unicast and drop descriptors have priority at the egress, and replicas fill
-the free slots. A flood is sent to ``ebr_repl`` once every older entry of
+The egress slot of a cycle goes first to a unicast or drop made ready by a
+bank result that arrived in the cycle before, eight or nine cycles after its
+entry was written (a lookup without a bank conflict, or one held for a cycle
+on its way). The classifier starts a header at most every second cycle, so
+at most one entry has that claim in a cycle. It takes the slot unless the
+egress output buffer is full, and is then shown on ``egr_valid`` two cycles
+after its result reaches the reorder stage. Otherwise the lowest ready tag
+among unicast and drop descriptors leaves, and replicas fill the slots that
+these leave free.
+A flood is sent to ``ebr_repl`` once every older entry of
 its session has either left or is itself a flood already sent, so
 consecutive floods of one session stream back to back and no walk waits on
 order. A flood entry is freed when its last descriptor leaves. Bank results

@@ -68,6 +68,10 @@ module ebr_reorder (
   reg [11:0] vlan [0:31];
   reg [31:0] handle [0:31];
 
+  reg [8:0] written_valid;
+  reg [44:0] written_tag;
+  reg [31:0] held;
+
   reg [31:0] free_list;
   reg [4:0] free_tag;
   reg flood_credit_in;
@@ -94,6 +98,10 @@ module ebr_reorder (
   wire [31:0] result_any;
   wire [31:0] result_hit_entry;
   wire [31:0] result_same;
+  wire due_valid;
+  wire [4:0] due_tag;
+  wire [3:0] due_hit;
+  wire due_ready;
 
   reg [4:0] alloc_pick_tag;
   reg [4:0] leave_tag;
@@ -138,7 +146,7 @@ module ebr_reorder (
   genvar e;
   generate
     for (e = 0; e < 32; e = e + 1) begin : g_ready
-      assign ready_unicast[e] = valid[e] & ((state[e] == STATE_UNICAST) | (state[e] == STATE_DROP)) & !pred_valid[e];
+      assign ready_unicast[e] = valid[e] & ((state[e] == STATE_UNICAST) | (state[e] == STATE_DROP)) & !pred_valid[e] & !held[e];
       assign ready_flood[e] = valid[e] & (state[e] == STATE_FLOOD) & (!pred_valid[e] | pred_sent[e]);
       assign sent[e] = state[e] == STATE_SENT;
     end
@@ -284,6 +292,41 @@ module ebr_reorder (
       assign result_same[e] = result_session_entry[e] == session[e];
     end
   endgenerate
+
+  // entries written in the last nine cycles
+  always @(posedge clk) begin
+    if (!rst_n)
+      written_valid <= 9'd0;
+    else
+      written_valid <= {written_valid[7:0], entry_valid};
+  end
+
+  always @(posedge clk) begin
+    written_tag <= {written_tag[39:0], entry_tag};
+  end
+
+  // A lookup that met no bank conflict returns eight or nine cycles after its
+  // entry was written. Every other entry is held back for one cycle, so that
+  // the unicast or drop made ready by it takes the next egress slot whatever
+  // else is ready.
+  assign due_valid = written_valid[7] | written_valid[8];
+  assign due_tag = written_valid[7] ? written_tag[39:35] : written_tag[44:40];
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_due
+      assign due_hit[b] = result_valid[b] & result_hit[b] & (result_tag[5*b+4:5*b] == due_tag);
+    end
+  endgenerate
+
+  assign due_ready = due_valid & (|due_hit) & !pred_valid[due_tag];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      held <= 32'd0;
+    else
+      held <= {32{due_ready}} & ~(32'd1 << due_tag);
+  end
 
   // entry update
   generate
