@@ -23,3 +23,25 @@
 
   final
     $display("- table requests held by the request crossbar: %0d cycles checked", xbar_table_checks);
+
+  // The reorder stage's egress choice assumes that entries are written at
+  // most every second cycle, and that a cycle in which it holds back all but
+  // the due entry is never lost while the output buffer has room.
+  logic reorder_entry_last = 1'b0;
+  int reorder_held_checks = 0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (dut.u_reorder.entry_valid === 1'b1 && reorder_entry_last === 1'b1)
+        fail("reorder entries written in two consecutive cycles");
+      if (dut.u_reorder.held !== 32'd0 && dut.u_reorder.out_room === 1'b1) begin
+        reorder_held_checks++;
+        if (dut.u_reorder.unicast_pick !== ~dut.u_reorder.held)
+          fail("reorder stage held back its entries but the due entry did not take the egress slot");
+      end
+    end
+    reorder_entry_last = dut.u_reorder.entry_valid;
+  end
+
+  final
+    $display("- reorder egress slots given to a due entry: %0d cycles checked", reorder_held_checks);
