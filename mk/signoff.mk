@@ -15,6 +15,7 @@ signoff_steps := \
 	"signoff run signoff/ebr_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ebr_top" \
 	"signoff run signoff/ebr_top_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ebr_top_eco" \
 	"BENCH_JOBS=$(SIGNOFF_JOBS) $(MAKE) bench" \
+	"$(MAKE) unit" \
 	"$(MAKE) check-eco-cells" \
 	"$(MAKE) check-scan" \
 	"$(MAKE) check-reset-x" \

@@ -57,6 +57,7 @@ step function_ebr_top signoff run signoff/ebr_top.toml --only lock,design,bench,
   # make bench runs them on the RTL.
   export BENCH_JOBS=$(share 1 5)
   step bench_rtl make bench
+  step unit make unit
   step table_hold_bad_input bash tests/bench/table_hold_bad.sh
 
   # the ECO revision's configuration, and its cell count check on bad input

@@ -162,8 +162,9 @@ and 26,000) are twice the requirements' estimates of 20,000, 19,000 and
 The test command is `make ci` (what `.ci/run` calls). It runs, for every
 level, `signoff run --only lock,design,bench,mutants,coverage`, the
 four-state reset simulation and its bad-input test, the top-level bench on
-the RTL with its gate input and table-hold checks (`make bench`) and the
-table-hold check's bad-input test, the validation of the ECO
+the RTL with its gate input, table-hold and unicast latency checks
+(`make bench`), the unit benches (`make unit`, the bank at depths 4, 8
+and 16) and the table-hold check's bad-input test, the validation of the ECO
 configuration, the ECO cell count check's bad-input test, the bank flow
 through global placement with the floorplan check, `signoff run --early`
 on every level and the floorplan check's own bad-input test, and closes
