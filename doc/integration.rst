@@ -159,7 +159,10 @@ document (Top-level ports).
 A budget is the delay outside the block, in and out, counted from the
 mean clock arrival at the block's registers, not from the ``clk`` pin:
 the logic outside must be clocked by the same edge at the same time as the
-block's registers. The minimum delay outside is 0 for every port.
+block's registers. The register ports and ``irq`` are the exception: they
+count from ``clk_reg_out``, the edge of ``reg_clk`` at its pin, which is
+the master's clock (from commit 0ab2e56). The minimum delay outside is 0
+for every port, so output hold is met against the master's edge.
 
 =====================  ====================================  ===========  ==========  ==========
 interface              ports                                 clock        ``func``    ``shift``
@@ -168,20 +171,21 @@ ingress                ``ing_valid``, ``ing_data`` in,       ``clk``      400 ps
                        ``ing_ready`` out                                  (ECO 500)
 egress                 ``egr_ready`` in, ``egr_valid``,      ``clk``      400 ps      4 ns
                        ``egr_data`` out                                   (ECO 550)
-register               ``s_axil_*`` and ``irq``              ``clk_reg``  900 ps      4 ns
+register               ``s_axil_*`` and ``irq``              ``reg_clk``  900 ps      4 ns
 test                   ``scan_en``, ``scan_in`` in,          ``clk``      400 ps      4 ns
                        ``scan_out`` out                                   (200 from
                                                                           3042466)
 =====================  ====================================  ===========  ==========  ==========
 
-The register budgets count from the mean arrival of the ``clk_reg``
-registers, while the master is clocked by ``reg_clk``. On T13 at SS (run
-H1, 5% derates) the ``clk`` registers see the edge on average 429.3 ps
+The hand-off views of release 1.0 were written with the earlier
+constraints, in which the register budgets counted from the mean arrival
+of the ``clk_reg`` registers, while the master is clocked by ``reg_clk``.
+On T13 at SS (run H1, 5% derates) the ``clk`` registers see the edge on average 429.3 ps
 after the ``clk`` pin and the ``clk_reg`` registers 415.2 ps after it, and
 ``reg_clk`` leaves its pin 434.7 to 498.9 ps after it, so the master's
 clock is 19.5 to 83.7 ps later than the reference of the register budgets,
-before the chip's own wire to the master. The chip's timing of the
-AXI4-Lite interface must include that offset: it shortens the time for the
+before the chip's own wire to the master. The chip's timing of release
+1.0's AXI4-Lite interface must include that offset: it shortens the time for the
 master's outputs into the block and lengthens it for the block's outputs.
 
 The scan ports carry no data in ``func`` but are timed there, because
