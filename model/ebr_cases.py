@@ -1379,8 +1379,9 @@ def reg_reset():
         case.station(owner, mac)
     assert not bits(case.model.fdb[1][9][3][0], 79, 79)
 
-    # The busy set keeps the bank's queue and its credits full, so that the
-    # table write waits at the crossbar when the register reset meets it.
+    # The busy set keeps the bank's queue and its credits full, so that an
+    # FDB write waits at the crossbar when the register reset meets it, and a
+    # context write waits for the headers held at the ingress.
     def traffic():
         for index in range(40):
             if index % 8 == 7:
@@ -1398,14 +1399,15 @@ def reg_reset():
     case.check_counters()
     case.command(OP_LDROP_MARK)
 
-    # A table write reserves four entries from its issue until its decision
+    # An FDB write reserves four entries from its issue until its decision
     # three cycles later, and the bank takes one request a cycle, so at most
-    # three learns can meet that reservation.
-    for iteration in range(28):
+    # three learns can meet that reservation. The bench writes the FDB in the
+    # first 28 iterations and a context word in the last 8.
+    for iteration in range(36):
         case.label(10 + iteration)
         traffic()
         case.check_counters(skip=("ldrop",))
-        case.command(OP_LDROP_CHECK, flags=LDROP_AT_MOST, b32=3 * (iteration + 1))
+        case.command(OP_LDROP_CHECK, flags=LDROP_AT_MOST, b32=3 * min(iteration + 1, 28))
     case.save()
 
 

@@ -336,6 +336,8 @@
 
   // register reset
   localparam logic [11:0] SPARE_ENTRY = 12'h427;
+  localparam int FDB_CUTS = 28;
+  localparam int CONTEXT_CUTS = 8;
 
   // CTRL.enable is 0 three clk_reg edges after the reset, and ing_ready two cycles later
   task automatic close_ingress_later();
@@ -343,33 +345,61 @@
     ingress_closed = 1'b1;
   endtask
 
+  // The FDB write is sent first and the traffic behind it. A context write
+  // goes into traffic that already fills the bank, and the reset follows its
+  // handshake within three cycles. The write then still waits for the headers
+  // that it holds at the ingress when the reset clears TBL_INDEX.
   task automatic test_reg_reset();
     logic [127:0] value;
     logic [127:0] written;
+    logic [127:0] mask;
+    logic [11:0] index;
     logic [1:0] status;
     logic [31:0] word;
+    int table_id;
+    int offset;
     int response;
     int sent;
     egress_mode = 1;
     axi_random = 1'b1;
     run_segment(1);
     table_read(TABLE_FDB, SPARE_ENTRY, spare_value, status, response);
-    for (int iteration = 0; iteration < 28; iteration++) begin
+    for (int iteration = 0; iteration < FDB_CUTS + CONTEXT_CUTS; iteration++) begin
+      bit to_context = iteration >= FDB_CUTS;
+      offset = to_context ? (iteration - FDB_CUTS) % 4 : iteration;
+      table_id = to_context ? TABLE_CONTEXT : TABLE_FDB;
+      index = to_context ? 12'(SPARE_SESSION) : SPARE_ENTRY;
+      mask = to_context ? 128'hffffffff : {8'h0, {120{1'b1}}};
+      if (iteration == FDB_CUTS)
+        table_read(TABLE_CONTEXT, 12'(SPARE_SESSION), spare_value, status, response);
       segment_done = 1'b0;
       spare_response = -1;
-      written = {8'h0, 35'h0, 4'($urandom), 1'b0, 1'b1, 11'($urandom), 8'($urandom), 12'($urandom), $urandom,
-                 16'($urandom)};
+      if (to_context)
+        written = spare_value ^ 128'(32'(iteration - FDB_CUTS + 1) << 24);
+      else
+        written = {8'h0, 35'h0, 4'($urandom), 1'b0, 1'b1, 11'($urandom), 8'($urandom), 12'($urandom), $urandom,
+                   16'($urandom)};
       sent = commands_sent;
-      fork
-        spare_write(TABLE_FDB, SPARE_ENTRY, written);
-      join_none
-      repeat ($urandom_range(0, 24)) @(negedge clk);
-      fork
-        segment_thread(10 + iteration);
-      join_none
+      if (to_context) begin
+        fork
+          segment_thread(10 + iteration);
+        join_none
+        repeat ($urandom_range(20, 40)) @(negedge clk);
+        fork
+          spare_write(table_id, index, written);
+        join_none
+      end else begin
+        fork
+          spare_write(table_id, index, written);
+        join_none
+        repeat ($urandom_range(0, 24)) @(negedge clk);
+        fork
+          segment_thread(10 + iteration);
+        join_none
+      end
       wait (commands_sent != sent);
       spare_sent_cycle = command_cycle;
-      repeat (iteration) @(negedge clk);
+      repeat (offset) @(negedge clk);
       assert_reset(1'b0, 1'b1, 1'b0);
       fork
         close_ingress_later();
@@ -389,11 +419,11 @@
       register_write(REG_IRQ_ENABLE, 32'h1f);
 
       wait (spare_response != -1);
-      table_read(TABLE_FDB, SPARE_ENTRY, value, status, response);
-      check_response(response, RESP_OKAY, "FDB read after the register reset");
+      table_read(table_id, index, value, status, response);
+      check_response(response, RESP_OKAY, "table read after the register reset");
       if (status != 2'd0)
-        fail($sformatf("FDB entry %03h read with status %0d", SPARE_ENTRY, status));
-      check_cut_write(value, written, {8'h0, {120{1'b1}}}, CUT_REGISTER);
+        fail($sformatf("table %0d entry %03h read with status %0d", table_id, index, status));
+      check_cut_write(value, written, mask, CUT_REGISTER);
       wait (segment_done);
     end
   endtask
