@@ -370,6 +370,8 @@ M4   mutants, ebr_repl                   f0e7908                  28 of 30 and 1
 M5   mutants, ebr_top                    f0e7908                  26 of 30 and 20 of 20 caught
 M6   mutants, ebr_top, gate checks       2412ced                  28 of 30 and 20 of 20 caught
 M7   mutants, ebr_top, CI's checks       3e5ccd5                  pass; by the main bench alone 26 of 30 and 19 of 20
+M8   mutants, ebr_top, context write     98be755                  28 of 30 and 19 of 20 caught; by the main
+     across a register reset                                      bench alone 26 of 30 and 19 of 20
 ===  ==================================  =======================  ==========================================
 
 Hand-off runs
@@ -401,6 +403,8 @@ Records
 - ``mutants_first.rst``: the first mutant runs (M1, M2) and the tests they called for.
 - ``mutants_gates.rst``: the gate checks that answered the top's survivors
   after M5, and the two that remain (M6).
+- ``mutants_control.rst``: the context write across a register reset that
+  answered survivor 98 of the top, and why survivor 105 is equivalent (M8).
 - ``top_signoff_first.rst``: the bank's second repair stage (R7, S9), the
   first sign-off runs of the top (S10, S11), the own checks on its final
   netlists and the useful-skew trees (T4 to T7).
