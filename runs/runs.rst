@@ -372,6 +372,10 @@ M6   mutants, ebr_top, gate checks       2412ced                  28 of 30 and 2
 M7   mutants, ebr_top, CI's checks       3e5ccd5                  pass; by the main bench alone 26 of 30 and 19 of 20
 M8   mutants, ebr_top, context write     98be755                  28 of 30 and 19 of 20 caught; by the main
      across a register reset                                      bench alone 26 of 30 and 19 of 20
+B3   bench, all 12 runs, with the        ede02f0                  12 of 12 pass; workload latency 15,
+     latency run, ``make bench``                                  header 2000, replica 1000
+M9   mutants, ebr_bank                   3234048                  30 of 30 and 19 of 20 caught
+M10  mutants, ebr_repl                   3234048                  28 of 30 and 19 of 20 caught
 ===  ==================================  =======================  ==========================================
 
 Hand-off runs

@@ -113,7 +113,7 @@ Every known miss is listed in `signoff/pending`.
 | replica interval, `+test=flood` | at most 1,000 milli-cycles | 1000 | S6, S8 |
 | unicast latency without bank conflicts | at most 16 cycles | 15 (14 on an idle block) | S6, S8 |
 | coverage of lines and branches | 90% | top 99.8% and 99.6%, bank 99.3% and 98.5%, replication 100% | d9648e2 |
-| mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 19/20 (26/30 and 19/20 by the main bench alone) | M3, M4, M8 |
+| mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 19/20 (26/30 and 19/20 by the main bench alone) | M9, M10, M8 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.8 ps, hold +4.8 ps, 28 checks (`signoff` 1.6d) | S23, R11 at 41cccc1 |
 | `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +8.0 ps, hold +8.2 ps, 28 checks | S20, R10 at 3ad267b |
 | `ebr_top` sign-off | SIGNOFF PASS | not met: on T19 the timing checks pass (slack, clocks, electrical, parasitics, corners, exceptions, constrained, sdc) and placement, grid and macros pass; routing fails with 371 spacing violations (no open, no short); drc, lvs, power and ir not run on T14 to T19; the logic checks passed on T17 (S34) and were not run on T19; record not yet recorded | S36, T19 at 01861a5; S34, T17 |
