@@ -147,6 +147,8 @@ T20  ebr_top     c46f558     2nd clean    n/a     n/a    n/a    n/a       0    s
 T20  ebr_top     c46f558     final        -3.2    n/a    -5.0   n/a       n/a  see record    n/a
 T21  ebr_top     ccb9df9     check clean  n/a     n/a    n/a    n/a       16   see record    n/a
 E6h  ebr_top     3146ac5     eco hold     +10.6   0      +5.0   n/a       0    see record    n/a
+R12  ebr_repl    b2433f0     final        +175.9  0      +4.8   0         0    n/a           883
+T22  ebr_top     3234048     placement    -43.0   -1.2   n/a    n/a       n/a  n/a           n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -248,6 +250,14 @@ rebuilds T16's routed database (``5_2_route``) through every later stage
 with the flow of 01861a5, whose repair and fix stages extract apart and
 keep the router's patches; its fix-stage rows are the slack read before
 the edits and the markers that the route left (``runs/top_fix_second.rst``).
+T20 and T21 are T19's build through the whole-die check and its
+clean-ups, and E6h the ECO's hold repair tried on E6
+(``runs/top_route_check.rst``). The builds up to T21 were lost with the
+machine. R12 and R13 are the partitions rebuilt from synthesis by ``make
+repl-final`` and ``make bank-final`` at six threads, the bank with the
+pending-write buffer of b2433f0, and T22 the top by ``make top-place`` on
+their placed views, with the reorder stage of d438f7b and the register
+port budgets of 0ab2e56.
 
 Sign-off runs
 -------------
@@ -352,6 +362,8 @@ S37  ebr_top     stopped, no verdict           T19, drc at 4 jobs: 24 of 529 win
 S38  ebr_top     stopped, no verdict           T20, layout part at 3 jobs: routing stopped
                                                for memory after three strips with 20, 4
                                                and 100 markers
+S39  ebr_repl    PASS, 29 checks               R12 (4 jobs, 630 s): setup +175.9 ps, hold
+                                               +4.8 ps, the figures of S23 on R11
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

@@ -109,12 +109,12 @@ Every known miss is listed in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| header interval, `+test=workload` | at most 2,000 milli-cycles | 2000 | S6, S8 |
-| replica interval, `+test=flood` | at most 1,000 milli-cycles | 1000 | S6, S8 |
-| unicast latency without bank conflicts | at most 16 cycles | 15 (14 on an idle block) | S6, S8 |
+| header interval, `+test=workload` | at most 2,000 milli-cycles | 2000 | B3, S39 |
+| replica interval, `+test=flood` | at most 1,000 milli-cycles | 1000 | B3, S39 |
+| unicast latency without bank conflicts | at most 16 cycles | 15 in the workload; every covered unicast of every run by 16, judged by the bench's latency check (`+test=latency`: 17 and 18 cycles before d438f7b) | B3 at ede02f0 |
 | coverage of lines and branches | 90% | top 99.8% and 99.6%, bank 99.3% and 98.5%, replication 100% | d9648e2 |
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 19/20 (26/30 and 19/20 by the main bench alone) | M9, M10, M8 |
-| `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.8 ps, hold +4.8 ps, 28 checks (`signoff` 1.6d) | S23, R11 at 41cccc1 |
+| `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.9 ps, hold +4.8 ps, 29 checks (R11: the same figures) | S39, R12 at b2433f0 |
 | `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +8.0 ps, hold +8.2 ps, 28 checks | S20, R10 at 3ad267b |
 | `ebr_top` sign-off | SIGNOFF PASS | not met: on T19 the timing checks pass (slack, clocks, electrical, parasitics, corners, exceptions, constrained, sdc) and placement, grid and macros pass; routing fails with 371 spacing violations (no open, no short); drc, lvs, power and ir not run on T14 to T19; the logic checks passed on T17 (S34) and were not run on T19; record not yet recorded | S36, T19 at 01861a5; S34, T17 |
 | top global route overflow | none | T14, T15 and T16: 0 gcell edges (T13: 8,237, every one on M7 over the banks, where the global router had copied the partitions' M6 strap obstructions) | T16, G3 at efa48ce |
