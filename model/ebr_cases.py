@@ -1342,7 +1342,7 @@ def core_reset():
     case.start()
     world = reset_world(case, learn=True)
     saved = [station for station in world.stations]
-    for iteration in range(16):
+    for iteration in range(24):
         case.label(10 + iteration)
         for index in range(24):
             world.known_header(gap=case.random.choice([0, 0, 1, 3]))
@@ -1402,8 +1402,8 @@ def reg_reset():
     # An FDB write reserves four entries from its issue until its decision
     # three cycles later, and the bank takes one request a cycle, so at most
     # three learns can meet that reservation. The bench writes the FDB in the
-    # first 28 iterations and a context word in the last 8.
-    for iteration in range(36):
+    # first 28 iterations and a context word in the last 16.
+    for iteration in range(44):
         case.label(10 + iteration)
         traffic()
         case.check_counters(skip=("ldrop",))
@@ -1417,7 +1417,7 @@ def both_reset():
     case.start()
     world = reset_world(case, learn=True)
     saved = [station for station in world.stations]
-    for iteration in range(16):
+    for iteration in range(24):
         case.label(10 + iteration)
         for index in range(20):
             world.known_header(gap=case.random.choice([0, 1, 2]))

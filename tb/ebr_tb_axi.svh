@@ -3,6 +3,7 @@
   bit axi_random = 1'b0;
   bit axi_abort = 1'b0;
   int commands_sent = 0;
+  int commands_due = 0;
   longint command_cycle = 0;
 
   logic [15:0] access_address [2][$];
@@ -114,6 +115,9 @@
           s_axil_wstrb = s_axil_wvalid ? 4'hf : 4'($urandom);
           address_ready_q = s_axil_awready;
           data_ready_q = s_axil_wready;
+          if (address == REG_TBL_CMD && (address_done || s_axil_awvalid && s_axil_awready)
+              && (data_done || s_axil_wvalid && s_axil_wready))
+            commands_due++;
         end else begin
           s_axil_arvalid = !address_done && address_delay == 0;
           s_axil_araddr = s_axil_arvalid ? address : 16'($urandom);

@@ -422,6 +422,79 @@
     end
   end
 
+  // AXI responses against the requests handshaken at the ports. Every
+  // clk_reg edge is judged from values taken 25 ps before it, where no
+  // driver or reset edge of the bench falls. A register reset drops every
+  // request handshaken before it, so nothing is owed once the pin is low.
+  int port_writes = 0;
+  int port_reads = 0;
+  logic [15:0] port_addresses [$];
+  int port_data = 0;
+  realtime command_edge_time = -1.0;
+  longint command_edge_cycle = 0;
+
+  initial forever begin
+    logic [15:0] awaddr;
+    logic aw;
+    logic w;
+    logic ar;
+    logic b;
+    logic [1:0] bresp;
+    logic b_taken;
+    logic r;
+    logic r_taken;
+    logic register_reset;
+    @(negedge clk);
+    #(period_ns * 0.475);
+    aw = s_axil_awvalid && s_axil_awready;
+    awaddr = s_axil_awaddr;
+    w = s_axil_wvalid && s_axil_wready;
+    ar = s_axil_arvalid && s_axil_arready;
+    b = s_axil_bvalid;
+    bresp = s_axil_bresp;
+    b_taken = s_axil_bvalid && s_axil_bready;
+    r = s_axil_rvalid;
+    r_taken = s_axil_rvalid && s_axil_rready;
+    register_reset = !reg_rst_n;
+    @(posedge clk);
+    #(period_ns * 0.025);
+    if (reg_clk !== 1'b1)
+      continue;
+
+    if (!register_reset && monitors_on) begin
+      if (b && port_writes == 0)
+        fail($sformatf("s_axil_bvalid (resp %0d) with no write outstanding at the ports", bresp));
+      if (r && port_reads == 0)
+        fail("s_axil_rvalid with no read outstanding at the ports");
+      if (b_taken && port_writes > 0)
+        port_writes--;
+      if (r_taken && port_reads > 0)
+        port_reads--;
+    end
+
+    if (aw)
+      port_addresses.push_back(awaddr);
+    if (w)
+      port_data++;
+    while (port_addresses.size() > 0 && port_data > 0) begin
+      if (port_addresses.pop_front() == REG_TBL_CMD) begin
+        command_edge_time = $realtime - period_ns * 0.025;
+        command_edge_cycle = cycle;
+      end
+      port_data--;
+      port_writes++;
+    end
+    if (ar)
+      port_reads++;
+
+    if (register_reset) begin
+      port_writes = 0;
+      port_reads = 0;
+      port_addresses.delete();
+      port_data = 0;
+    end
+  end
+
   task automatic wait_drain(input int limit);
     int waited = 0;
     while ((outstanding != 0 || ingress_data.size() != 0) && waited < limit) begin

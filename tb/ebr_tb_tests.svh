@@ -35,14 +35,28 @@
     end
   endtask
 
-  // rst_n needs 8 clk cycles and reg_rst_n 4 clk_reg cycles, the same time
-  task automatic release_reset(input int cycles);
-    if (reset_started + cycles * period_ns > $realtime)
-      #(reset_started + cycles * period_ns - $realtime);
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    axi_abort = 1'b0;
-    axi_settling = 1'b0;
+  // minimum lengths at the pins, in clk cycles
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int REGISTER_RESET_CYCLES = 9;
+
+  // each asserted reset rises on its own, at its length counted from the
+  // assertion
+  task automatic release_reset(input int core_cycles = CORE_RESET_CYCLES,
+                               input int register_cycles = REGISTER_RESET_CYCLES);
+    realtime core_end = reset_started + core_cycles * period_ns;
+    realtime register_end = reset_started + register_cycles * period_ns;
+    while (!rst_n || !reg_rst_n) begin
+      realtime next = !rst_n && (reg_rst_n || core_end < register_end) ? core_end : register_end;
+      if (next > $realtime)
+        #(next - $realtime);
+      if (!rst_n && core_end <= $realtime + 0.001)
+        rst_n = 1'b1;
+      if (!reg_rst_n && register_end <= $realtime + 0.001) begin
+        reg_rst_n = 1'b1;
+        axi_abort = 1'b0;
+        axi_settling = 1'b0;
+      end
+    end
   endtask
 
   // figures
@@ -265,6 +279,8 @@
              answer, outcome);
     if (cut == CUT_CORE && spare_response != RESP_OKAY && spare_response != RESP_SLVERR)
       fail($sformatf("table write around a core reset answered %0d", spare_response));
+    if (cut != CUT_CORE && spare_response != RESP_OKAY && spare_response != RESP_ABORTED)
+      fail($sformatf("table write around a register reset answered %0d", spare_response));
     if ((spare_response == RESP_OKAY || cut == CUT_REGISTER) && !is_new)
       fail($sformatf("table write (answer %0d) around a reset was not done: %032h, not %032h", spare_response, now,
                      written & mask));
@@ -285,6 +301,38 @@
     check_sweep_request(response, "table request during the FDB sweep");
   endtask
 
+  // Cycle 0 ends on the clk_reg edge that takes the TBL_CMD handshake, so
+  // cycles 0 and 2 end on clk_reg edges and cycles 1 and 3 between them.
+  // The master reports the handshake when it drives it, 1.5 cycles ahead.
+  localparam int PHASE_CUTS = 8;
+  bit reset_placed = 1'b0;
+  int reset_command_cycle = 0;
+
+  task automatic reset_in_command_cycle(input int due, input int wanted, input bit core, input bit register);
+    wait (commands_due != due);
+    repeat (wanted + 1) @(negedge clk);
+    assert_reset(core, register, 1'b0);
+    reset_placed = 1'b1;
+  endtask
+
+  task automatic place_reset_after_command(input int table_id, input logic [11:0] index,
+                                           input logic [127:0] value, input int wanted, input bit core,
+                                           input bit register);
+    int due = commands_due;
+    reset_placed = 1'b0;
+    fork
+      spare_write(table_id, index, value);
+      reset_in_command_cycle(due, wanted, core, register);
+    join_none
+  endtask
+
+  task automatic check_reset_cycle(input int wanted);
+    reset_command_cycle = int'($ceil((reset_started - command_edge_time) / period_ns));
+    spare_sent_cycle = command_edge_cycle - 1;
+    if (reset_command_cycle != wanted)
+      fail($sformatf("reset placed in cycle %0d of the TBL_CMD handshake, not %0d", reset_command_cycle, wanted));
+  endtask
+
   task automatic test_core_reset();
     logic [127:0] value;
     logic [127:0] written;
@@ -296,7 +344,8 @@
     run_segment(1);
     table_read(TABLE_CONTEXT, 12'(SPARE_SESSION), spare_value, status, response);
     check_response(response, RESP_OKAY, "spare context read");
-    for (int iteration = 0; iteration < 16; iteration++) begin
+    for (int iteration = 0; iteration < 16 + PHASE_CUTS; iteration++) begin
+      bit phased = iteration >= 16;
       spare_response = -1;
       segment_done = 1'b0;
       written = spare_value ^ 128'(32'(iteration + 1) << 24);
@@ -308,6 +357,11 @@
         assert_reset(1'b1, 1'b0, 1'b1);
         table_request(TABLE_CONTEXT, 1'b0, 12'(SPARE_SESSION), response);
         check_response(response, RESP_SLVERR, "table request during core reset");
+      end else if (phased) begin
+        place_reset_after_command(TABLE_CONTEXT, 12'(SPARE_SESSION), written, (iteration - 16) % 4, 1'b1, 1'b0);
+        repeat ($urandom_range(0, 16)) @(negedge clk);
+        run_segment(10 + iteration);
+        wait (reset_placed);
       end else begin
         sent = commands_sent;
         fork
@@ -323,7 +377,12 @@
       fork
         segment_thread(40 + iteration);
       join_none
-      release_reset(iteration == 0 ? 60 : 8);
+      if (iteration == 0)
+        release_reset(60);
+      else
+        release_reset();
+      if (phased)
+        check_reset_cycle((iteration - 16) % 4);
       first_access_after_core_reset();
       wait (segment_done);
       if (iteration > 0) begin
@@ -337,7 +396,7 @@
   // register reset
   localparam logic [11:0] SPARE_ENTRY = 12'h427;
   localparam int FDB_CUTS = 28;
-  localparam int CONTEXT_CUTS = 8;
+  localparam int CONTEXT_CUTS = 8 + PHASE_CUTS;
 
   // CTRL.enable is 0 three clk_reg edges after the reset, and ing_ready two cycles later
   task automatic close_ingress_later();
@@ -366,6 +425,7 @@
     table_read(TABLE_FDB, SPARE_ENTRY, spare_value, status, response);
     for (int iteration = 0; iteration < FDB_CUTS + CONTEXT_CUTS; iteration++) begin
       bit to_context = iteration >= FDB_CUTS;
+      bit phased = iteration >= FDB_CUTS + CONTEXT_CUTS - PHASE_CUTS;
       offset = to_context ? (iteration - FDB_CUTS) % 4 : iteration;
       table_id = to_context ? TABLE_CONTEXT : TABLE_FDB;
       index = to_context ? 12'(SPARE_SESSION) : SPARE_ENTRY;
@@ -385,9 +445,12 @@
           segment_thread(10 + iteration);
         join_none
         repeat ($urandom_range(20, 40)) @(negedge clk);
-        fork
-          spare_write(table_id, index, written);
-        join_none
+        if (phased)
+          place_reset_after_command(table_id, index, written, offset, 1'b0, 1'b1);
+        else
+          fork
+            spare_write(table_id, index, written);
+          join_none
       end else begin
         fork
           spare_write(table_id, index, written);
@@ -397,14 +460,20 @@
           segment_thread(10 + iteration);
         join_none
       end
-      wait (commands_sent != sent);
-      spare_sent_cycle = command_cycle;
-      repeat (offset) @(negedge clk);
-      assert_reset(1'b0, 1'b1, 1'b0);
+      if (phased) begin
+        wait (reset_placed);
+      end else begin
+        wait (commands_sent != sent);
+        spare_sent_cycle = command_cycle;
+        repeat (offset) @(negedge clk);
+        assert_reset(1'b0, 1'b1, 1'b0);
+      end
       fork
         close_ingress_later();
       join_none
-      release_reset(8);
+      release_reset();
+      if (phased)
+        check_reset_cycle(offset);
 
       // the first access must see its own data, not a stale table completion
       register_read(REG_ID, word);
@@ -439,24 +508,34 @@
     axi_random = 1'b1;
     run_segment(1);
     table_read(TABLE_CONTEXT, 12'(SPARE_SESSION), spare_value, status, response);
-    for (int iteration = 0; iteration < 16; iteration++) begin
+    for (int iteration = 0; iteration < 16 + PHASE_CUTS; iteration++) begin
+      bit phased = iteration >= 16;
       segment_done = 1'b0;
       spare_response = -1;
       written = spare_value ^ 128'(32'(iteration + 1) << 24);
       sent = commands_sent;
-      fork
-        spare_write(TABLE_CONTEXT, 12'(SPARE_SESSION), written);
-      join_none
+      if (phased)
+        place_reset_after_command(TABLE_CONTEXT, 12'(SPARE_SESSION), written, (iteration - 16) % 4, 1'b1, 1'b1);
+      else
+        fork
+          spare_write(TABLE_CONTEXT, 12'(SPARE_SESSION), written);
+        join_none
       repeat ($urandom_range(0, 16)) @(negedge clk);
       run_segment(10 + iteration);
-      wait (commands_sent != sent);
-      spare_sent_cycle = command_cycle;
-      repeat (iteration) @(negedge clk);
-      assert_reset(1'b1, 1'b1, 1'b0);
+      if (phased) begin
+        wait (reset_placed);
+      end else begin
+        wait (commands_sent != sent);
+        spare_sent_cycle = command_cycle;
+        repeat (iteration) @(negedge clk);
+        assert_reset(1'b1, 1'b1, 1'b0);
+      end
       fork
         segment_thread(40 + iteration);
       join_none
-      release_reset(8);
+      release_reset();
+      if (phased)
+        check_reset_cycle((iteration - 16) % 4);
       wait (segment_done);
       wait (spare_response != -1);
       table_read(TABLE_CONTEXT, 12'(SPARE_SESSION), value, status, response);
