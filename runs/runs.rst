@@ -388,6 +388,8 @@ B3   bench, all 12 runs, with the        ede02f0                  12 of 12 pass;
      latency run, ``make bench``                                  header 2000, replica 1000
 M9   mutants, ebr_bank                   3234048                  30 of 30 and 19 of 20 caught
 M10  mutants, ebr_repl                   3234048                  28 of 30 and 19 of 20 caught
+B4   bench, all 12 runs, resets at       d004635                  12 of 12 pass; ``both_reset`` fails with
+     their minimum lengths                                        ``reg_rst_n`` at 8 ``clk`` cycles
 ===  ==================================  =======================  ==========================================
 
 Hand-off runs
@@ -409,6 +411,8 @@ Records
 
 - ``bank_depth.rst``: the choice of ``PENDING_DEPTH`` from P1 and P2.
 - ``bench_depth4.rst``: the bench runs that failed at depth 4 (B1).
+- ``bench_reset_length.rst``: the resets at their minimum lengths and
+  the port-level AXI response check (B4).
 - ``top_place.rst``: the first placements of the top level (P5 to P7).
 - ``route_first.rst``: the partitions' first clock trees, routing and
   sign-off runs (R1 to R3, S1 to S3), and the repair stage that failed.
