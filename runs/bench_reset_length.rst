@@ -38,4 +38,12 @@ all 12 runs (B4)                        not run                12 of 12 pass
 ``signoff --only lock,design,bench``    not run                PASS, 15 of 15 bench
 ======================================  =====================  =====================
 
-Mutants, coverage and gate-level simulation were not run on this bench.
+A second scratch copy that asserts the reset one cycle late fails
+``reg_reset`` on the cycle check::
+
+    ERROR at 15019.1 ns, cycle 15019: reset placed in cycle 1 of the TBL_CMD handshake, not 0
+
+The check that a register reset leaves a table write unanswered or answered
+OKAY has not been seen to fail, because the bench's master cannot take a
+response while the reset is asserted. Mutants, coverage and gate-level
+simulation were not run on this bench.
