@@ -43,7 +43,11 @@ A second scratch copy that asserts the reset one cycle late fails
 
     ERROR at 15019.1 ns, cycle 15019: reset placed in cycle 1 of the TBL_CMD handshake, not 0
 
-The check that a register reset leaves a table write unanswered or answered
-OKAY has not been seen to fail, because the bench's master cannot take a
-response while the reset is asserted. Mutants, coverage and gate-level
-simulation were not run on this bench.
+The bench's master cannot take a response while ``reg_rst_n`` is low, so
+the check that a register reset leaves a table write unanswered or answered
+OKAY was shown to fail only by a third scratch copy that sets the last
+iteration's answer to SLVERR::
+
+    ERROR at 17209.0 ns, cycle 17209: table write around a register reset answered 2
+
+Mutants, coverage and gate-level simulation were not run on this bench.
