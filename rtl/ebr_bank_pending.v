@@ -55,6 +55,7 @@ module ebr_bank_pending #(
   reg [4*DEPTH-1:0] take;
   reg [DEPTH-1:0] write_entry;
   reg [DEPTH-1:0] release_entry;
+  reg [DEPTH-1:0] inject_entry;
 
   wire [DEPTH-1:0] free_entry;
   reg [4*DEPTH-1:0] choice;
@@ -76,6 +77,7 @@ module ebr_bank_pending #(
   integer u;
   integer s;
   integer c;
+  integer e;
 
   // match against the read in the sec-ded stage
   // Every entry compares its key in parallel with the set match, so the key
@@ -189,6 +191,15 @@ module ebr_bank_pending #(
 
   assign empty = ~|busy;
 
+  // injection of each entry
+  // Every write of an entry is encoded afresh, in place or not. The entry
+  // is found from the flop-side choice rather than the late write enables,
+  // since a table write always writes its injected way.
+  always @* begin
+    for (e = 0; e < DEPTH; e = e + 1)
+      inject_entry[e] = |({choice[3*DEPTH+e], choice[2*DEPTH+e], choice[DEPTH+e], choice[e]} & write_inject_way);
+  end
+
   // entry state
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -220,11 +231,7 @@ module ebr_bank_pending #(
         entry_set[8*c +: 8] <= write_set;
         entry_way[2*c +: 2] <= {take[3*DEPTH+c] | take[2*DEPTH+c], take[3*DEPTH+c] | take[DEPTH+c]};
         entry_data[120*c +: 120] <= ({120{source[c]}} & write_data[119:0]) | ({120{source[DEPTH+c]}} & write_data[239:120]) | ({120{source[2*DEPTH+c]}} & write_data[359:240]) | ({120{source[3*DEPTH+c]}} & write_data[479:360]);
-        // every write of the entry is encoded afresh, in place or not
-        if (|({take[3*DEPTH+c], take[2*DEPTH+c], take[DEPTH+c], take[c]} & write_inject_way))
-          entry_inject[16*c +: 16] <= write_inject;
-        else
-          entry_inject[16*c +: 16] <= 16'd0;
+        entry_inject[16*c +: 16] <= {16{inject_entry[c]}} & write_inject;
       end
     end
   end
