@@ -28,20 +28,36 @@ partitions (the bank of R10, the replication partition of R11) are in
 
 Release 1.0 is the hand-off of the routed top T17 and of its ECO revision
 E5, built with the flow of 19e827a on the bank of R10 and the replication
-partition of R11 (hand-off H3). It is not signed off. A newer routed top,
-T19 (flow of 01861a5), meets setup and hold at sign-off and keeps the
-detailed router's patches that T14 to T17 had lost, but its hand-off views
-have not been written and its sign-off is not complete, so the release
-still names T17 and E5. The misses stand in `signoff/pending` with their
-figures and causes. The RTL is frozen; its changes since then each name
-their reason from a report (the request crossbar in 3e5ccd5, and codings
-that keep the RTL's registers through synthesis, 056c08c to 19f4145).
+partition of R11 (hand-off H3). It is not signed off, and its RTL is older
+than the current one. The misses stand in `signoff/pending` with their
+figures and causes.
 
-Both partitions pass `signoff run` in both modes (`func`, `shift`) at
-the slow, typical and fast corners: `ebr_bank` on R10 (S20) and
-`ebr_repl` on R11, a 2:1 die of 64.80 x 129.60 um (S23). They route their
-signals on M2 to M5 and leave M6 to their supply straps, so the top routes
-over them on M6 and M7.
+The RTL has two repairs since then. The reorder stage gives the egress
+slot first to a unicast or drop made ready by a conflict-free bank result
+(d438f7b), so that every unicast that the latency limit covers is shown by
+cycle 16, and the pending-write buffer encodes every write of an entry
+afresh, so that a refresh or station move after an injected table write
+does not keep its flips (b2433f0). Each has a test that fails on the RTL
+before it: the bench's `+test=latency` run with its latency check, and
+the bank unit bench's injected-write cases at depths 8 and 16. The
+register ports and `irq` are now budgeted against `clk_reg_out` at the
+`reg_clk` pin, with output hold against the master's edge (0ab2e56).
+
+Every level is therefore laid out again from synthesis on the current
+RTL. The replication partition R12 passes `signoff run` (S39) with the
+figures of R11. The bank R13 misses setup by 34.9 ps at SS in its
+sign-off (S40; hold +8.3 ps, and every other check that had finished
+passes), on 18 endpoints of the pending-write buffer's injection flops
+behind the late write enables; 29ede1c takes that select from the way
+choice instead (proven equal by Yosys on the bank), and its layout has not
+yet been built. The top T22 is placed, at setup -43.0 ps on
+placement parasitics (T16: -86.3 ps); its clock tree, routing, sign-off,
+ECO revision and hand-off views are not yet built, so whether the
+register ports meet their budgets against `reg_clk` is not yet known.
+The figures of T19 and E6 below are of the earlier RTL and constraints.
+
+The partitions route their signals on M2 to M5 and leave M6 to their
+supply straps, so the top routes over them on M6 and M7.
 
 The top's routed stages (`runs/top_fix_second.rst`): after the detailed
 route, a repair stage, a post-route fix stage and a second fix stage each
@@ -54,7 +70,17 @@ in its own session had dropped the router's patches of every net that it
 did not route again (T17's final database kept 1,357 of 76,321), and
 sign-off's routing check found tens of thousands of minimum-area markers;
 the stages now extract in a session of their own. T19 rebuilds T16's
-detailed route through all of these stages.
+detailed route through all of these stages. After them come a rule check
+of the whole die with the router's own check and two clean-ups of its
+markers, which hold every other net with its patches and leave clock nets
+as they are (`runs/top_route_check.rst`). On T20 (T19's build) the check
+found 979 markers where the last clean-up had reported one, and the
+clean-ups ended with none, but sign-off's routing check still found new
+markers beside held nets in the strips that it read (S38, stopped for
+memory), and the clean-ups had moved clock nets (setup -3.2 ps, hold
+-5.0 ps in the final stage; clock nets are left alone from ccb9df9). T21
+repeated them with that change and was lost with the machine before its
+final stage.
 
 `signoff run` on T19 (S36, in two parts side by side: the timing checks,
 and placement, macros, grid, routing and antenna) passes corners,
@@ -93,8 +119,11 @@ FF on straight scan paths among the egress registers
 (`u_egress.egr_data[23]` to `u_egress.spare_data[9]`'s SI pin): keeping
 the register's size did not remove the miss that E5 showed (-1.2 ps):
 the path has no delay but the register's clock-to-output, and the ECO
-changes that output's net (2.3 fF at QN on E6); the ECO stage has no hold
-repair. E6 has not been judged by `signoff run`. The
+changes that output's net (2.3 fF at QN on E6). The ECO now has a hold
+session on its routed database (`eco/ebr_top_eco_hold.tcl`); tried on E6
+(E6h), it gave 24 endpoints a delay cell and read hold +5.0 ps and setup
++10.6 ps on the flow's extraction. Neither E6 nor E6h has been judged by
+`signoff run`. The
 ECO revision of release 1.0 is still E5 (S35: setup -37.6 ps from its
 base, hold -1.2 ps on the same kind of path, clock pin slew 107.3 ps).
 
@@ -115,8 +144,9 @@ Every known miss is listed in `signoff/pending`.
 | coverage of lines and branches | 90% | top 99.8% and 99.6%, bank 99.3% and 98.5%, replication 100% | d9648e2 |
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 19/20, replication 28/30 and 19/20, top 28/30 and 19/20 (26/30 and 19/20 by the main bench alone) | M9, M10, M8 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.9 ps, hold +4.8 ps, 29 checks (R11: the same figures) | S39, R12 at b2433f0 |
-| `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +8.0 ps, hold +8.2 ps, 28 checks | S20, R10 at 3ad267b |
+| `ebr_bank` sign-off | SIGNOFF PASS | not met on the current RTL: R13 misses setup by 34.9 ps at SS on 18 endpoints (the injection flops of the pending-write buffer), hold +8.3 ps; RTL of 29ede1c not yet laid out (earlier RTL: PASS on R10, +8.0 and +8.2 ps, S20) | S40, R13 at b2433f0 |
 | `ebr_top` sign-off | SIGNOFF PASS | not met: on T19 the timing checks pass (slack, clocks, electrical, parasitics, corners, exceptions, constrained, sdc) and placement, grid and macros pass; routing fails with 371 spacing violations (no open, no short); drc, lvs, power and ir not run on T14 to T19; the logic checks passed on T17 (S34) and were not run on T19; record not yet recorded | S36, T19 at 01861a5; S34, T17 |
+| AXI4-Lite and `irq` budgets against `reg_clk` at its pin | 900 ps in and out | not yet measured: constraints of 0ab2e56, top T22 not yet routed | T22 |
 | top global route overflow | none | T14, T15 and T16: 0 gcell edges (T13: 8,237, every one on M7 over the banks, where the global router had copied the partitions' M6 strap obstructions) | T16, G3 at efa48ce |
 | top setup, routed | no negative slack | met on T19: +10.6 ps at SS in `func` (final stage and sign-off); T17: -37.6 ps; T16: -78.3 ps | S36, T19 at 01861a5 |
 | top hold, routed | no negative slack | met on T19: +3.2 ps at FF (final stage and sign-off, both modes); T17: -0.14 ps | S36, T19 |
