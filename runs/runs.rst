@@ -148,7 +148,7 @@ T20  ebr_top     c46f558     final        -3.2    n/a    -5.0   n/a       n/a  s
 T21  ebr_top     ccb9df9     check clean  n/a     n/a    n/a    n/a       16   see record    n/a
 E6h  ebr_top     3146ac5     eco hold     +10.6   0      +5.0   n/a       0    see record    n/a
 R12  ebr_repl    b2433f0     final        +175.9  0      +4.8   0         0    n/a           883
-R13  ebr_bank    b2433f0     slew eco     -34.9   -0.4   +8.3   0         0    n/a           n/a
+R13  ebr_bank    b2433f0     slew eco     -34.9   -375   +8.3   0         0    n/a           n/a
 T22  ebr_top     3234048     placement    -43.0   -1.2   n/a    n/a       n/a  n/a           n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
