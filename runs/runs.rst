@@ -473,3 +473,6 @@ Records
 - ``top_route_check.rst``: the held nets' router patches, the whole-die
   route check and its clean-ups (T20, T21), the clock nets that the
   clean-ups moved, S37 and S38 in part, and the ECO's hold repair (E6h).
+- ``egress_and_inject.rst``: the reorder stage's egress select and the
+  latency run, the injection kept by later writes, and the layouts on the
+  current RTL (R12, R13, S39, S40, T22).

@@ -1,0 +1,98 @@
+Egress select, injected writes and the layouts that followed
+============================================================
+
+The reorder stage and the latency limit
+---------------------------------------
+
+The reorder stage gave the egress slot to the lowest ready tag. Tags are
+allocated lowest-free-first, so a unicast whose bank result had just
+arrived could wait behind drops from classification and unicasts released
+from session order. The bench's new run ``+test=latency`` (headers offered
+in every cycle, ``egr_ready`` high; 45% unicasts between learned stations,
+30% from invalid contexts, 25% broadcasts over two-member lists, then 800
+unicasts that each learn a new source) and its latency check, which judges
+every unicast that the limit covers from the bank ports, failed on that
+RTL::
+
+    latency   FAIL  unicast latency 17 cycles over 16: handle 79a321e1 session 363 ...,
+                    lookup at bank 2 in cycle 5, result in cycle 11
+
+From d438f7b an entry made ready by a bank result that arrives 8 or 9
+cycles after the entry was written (a lookup with no bank conflict, or one
+held a cycle on its way), with no older entry of its session, takes the
+next egress slot: a register masks every other entry from the select for
+that cycle. Entries are written at most every second cycle, so two entries
+are never due in one cycle, which a bench assertion checks. The bench then
+passes all 12 runs (B3; workload latency 15 cycles). The top's netlist
+grew from 34,807 to 35,020 cells.
+
+Injected flips kept by a later write
+------------------------------------
+
+An entry of the pending-write buffer kept the injection of an injected
+table write through a later in-place update (a refresh or a station move
+of the same key), and the drain wrote the flips into the new word. From
+b2433f0 every write of an entry that does not carry an injection clears
+it. The bank unit bench's new cases fail at depths 8 and 16 before the
+change (``set 229, learn 1 cycles behind the table write: status 1, age 0,
+session 479, expected status 0``) and pass after it; at depth 4 the learns
+are dropped and counted.
+
+The partitions again (R12, R13)
+-------------------------------
+
+Every build was lost with the machine, so both partitions were built again
+from synthesis at six threads. The replication partition, whose RTL did
+not change, gave R11's figures (R12, S39: SIGNOFF PASS, setup +175.9 ps,
+hold +4.8 ps, 630 s at 4 jobs). The bank R13 missed setup in S40:
+
+=============  ========  ========================================================
+stage          time      result
+=============  ========  ========================================================
+detailed rte   3,875 s   0 violations
+repair         4,605 s   setup -28.9 ps before its repairs; every signal net
+                         routed again, 0 violations
+slew stage     3,807 s   -45.6 ps before, -34.9 ps after (flow's SS)
+S40 slack      842 s     setup -34.9 ps at SS on 18 endpoints (TNS -0.375 ns),
+                         hold +8.3 ps at FF
+=============  ========  ========================================================
+
+Every failing endpoint is an injection flop of the pending-write buffer.
+The path runs from the decision stage through the way compare, the write
+enables and their buffer tree into the injection select::
+
+    e_data[72]$_DFF_P_/QN (SDFHx1)                          0.3281
+    _32635_/Y (NAND2x1)                                     0.8349
+    load_slew4545/Y (BUFx16f)     47 loads                  0.9222
+    eco_slew_74583/Y (BUFx6f)                               1.0666
+    place2347/Y (BUFx5)           16 loads                  1.1269
+    u_pending.entry_inject[4]$_SDFFCE_PN0P_/D                1.1644
+    slack (VIOLATED)                                        -0.0349
+
+The change of b2433f0 made the write enables (``take``) select the
+injection word of every entry. 29ede1c selects it from the way choice,
+which comes from flops, and leaves the write enables on the flops' enable
+alone. The two are equal in ``ebr_bank``, since a table write always
+writes its injected way (``write_way`` holds ``table_way``). Yosys proves
+it on the flattened bank at depth 16 (``equiv_make``, ``equiv_simple``:
+16,978 cells proven, 0 unproven, 501 s), and the unit benches and the
+bench's 12 runs pass on it. The bank on 29ede1c has not been laid out.
+
+The top (T22)
+-------------
+
+T22 is the top from synthesis on R12 and R13's placed views. Its
+placement reads setup -43.0 ps at SS on placement parasitics (TNS
+-1.17 ns; T16: -86.3 ps); the worst paths run from the reorder stage's
+entry state to the unicast counter and the egress data, and from the
+request crossbar's credit flags to its entries. Its clock tree started on
+R13's routed views; with a new bank, the stages from the clock tree on
+have to run again.
+
+Not done
+--------
+
+The bank on 29ede1c, T22's routed stages, the ECO revision on T22, the
+hand-off views, and the sign-off of the top in either revision. Whether
+the register ports meet their budgets against ``reg_clk`` is therefore
+not known.
