@@ -85,9 +85,10 @@ T22 is the top from synthesis on R12 and R13's placed views. Its
 placement reads setup -43.0 ps at SS on placement parasitics (TNS
 -1.17 ns; T16: -86.3 ps); the worst paths run from the reorder stage's
 entry state to the unicast counter and the egress data, and from the
-request crossbar's credit flags to its entries. Its clock tree started on
-R13's routed views; with a new bank, the stages from the clock tree on
-have to run again.
+request crossbar's credit flags to its entries. Its clock tree was started
+on R13's routed views and stopped with S40, whose drc, gatesim and mutant
+checks had not finished; with a new bank, the stages from the clock tree
+on have to run on its views.
 
 Not done
 --------

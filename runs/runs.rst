@@ -368,8 +368,8 @@ S39  ebr_repl    PASS, 29 checks               R12 (4 jobs, 630 s): setup +175.9
 S40  ebr_bank    FAIL (slack)                  R13 (3 jobs): setup -34.9 ps at SS on 18
                                                entry_inject endpoints, hold +8.3 ps (FF);
                                                every other check that had finished at
-                                               1,353 s passes (drc, gatesim and mutants
-                                               were still running)
+                                               1,353 s passes; stopped after that, drc,
+                                               gatesim and mutants with no verdict
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

@@ -47,7 +47,7 @@ Every level is therefore laid out again from synthesis on the current
 RTL. The replication partition R12 passes `signoff run` (S39) with the
 figures of R11. The bank R13 misses setup by 34.9 ps at SS in its
 sign-off (S40; hold +8.3 ps, and every other check that had finished
-passes), on 18 endpoints of the pending-write buffer's injection flops
+passes; drc, gatesim and mutants were stopped with no verdict), on 18 endpoints of the pending-write buffer's injection flops
 behind the late write enables; 29ede1c takes that select from the way
 choice instead (proven equal by Yosys on the bank), and its layout has not
 yet been built. The top T22 is placed, at setup -43.0 ps on
