@@ -75,8 +75,10 @@ which comes from flops, and leaves the write enables on the flops' enable
 alone. The two are equal in ``ebr_bank``, since a table write always
 writes its injected way (``write_way`` holds ``table_way``). Yosys proves
 it on the flattened bank at depth 16 (``equiv_make``, ``equiv_simple``:
-16,978 cells proven, 0 unproven, 501 s), and the unit benches and the
-bench's 12 runs pass on it. The bank on 29ede1c has not been laid out.
+16,978 cells proven, 0 unproven, 501 s); the same script on a copy that
+selects with ``write_way`` in place of ``write_inject_way`` leaves 256
+injection cells unproven and fails. The unit benches and the bench's 12
+runs pass on 29ede1c. The bank on 29ede1c has not been laid out.
 
 The top (T22)
 -------------
