@@ -203,9 +203,9 @@ gate input and table-hold checks out, because the netlists of the gatesim
 and mutant runs lack the RTL names that those checks read. The function
 checks and the flow run side by side, and the steps share the cores that
 the run may use (`nproc`, or `CI_CORES`). Each step has its log in
-`build/ci/`. A clean clone of 6c3c2b7 passed all 17 steps of that time in
-8 min 54 s on this 15-core machine with nothing else running. The
-`make bench` step took 108 s at `CI_CORES=5`, which gives it one job.
+`build/ci/`. A clean clone of f2ac1ab passed all 19 steps in 18 min 42 s at
+`CI_CORES=8`, beside a bank layout run at six threads; its `make bench`
+step took 134 s and `make unit` 251 s.
 
 | command | does |
 |---|---|
