@@ -1191,6 +1191,62 @@ def fdb():
                     case.find(fdb_key(ni, vlan, other), members[4 + index], FIND_WAY)
                 case.table_read(TABLE_FDB, base | damaged)
     case.check_counters(skip=("ldrop",))
+
+    # Four learns of new stations issued back to back take the whole
+    # pending-write buffer, and the last one is decided into its last entry.
+    # They queue behind headers whose lookup and learn fall on one set. Each
+    # of these requests is held a cycle behind the other, and the learn writes
+    # nothing because it refreshes an entry of age 0. The last learn inserts
+    # into each way in turn of a set whose other ways hold stations, which are
+    # looked up in the buffer's window and after the drain.
+    case.label(11)
+    case.mark_counters()
+
+    def empty_set_mac(bank, taken):
+        while True:
+            mac = case.mac(bank, None, ni, vlan)
+            set_index = fdb_place(fdb_key(ni, vlan, mac))[1]
+            ways = case.model.fdb[bank][set_index]
+            if set_index not in taken and not any(case.model.way_valid(way) for way in ways):
+                taken.add(set_index)
+                return mac, set_index
+
+    for bank in range(4):
+        for way in range(4):
+            taken = set()
+            target, held_set = empty_set_mac(bank, taken)
+            refreshed = case.mac(bank, held_set, ni, vlan)
+            case.station(members[1], target)
+            case.station(members[0], refreshed)
+            last, last_set = empty_set_mac(bank, taken)
+            base = (bank << 10) | (last_set << 2)
+            residents = {}
+            for other in range(4):
+                if other == way:
+                    case.table_write(TABLE_FDB, base | other, fdb_entry(case.mac(), vlan, ni, members[other], valid=0))
+                else:
+                    residents[other] = case.mac(bank, last_set, ni, vlan)
+                    case.station(members[2 + other], residents[other], other)
+            learned = [empty_set_mac(bank, taken)[0] for _ in range(3)] + [last]
+
+            case.command(OP_LDROP_MARK)
+            for _ in range(8):
+                case.header(members[0], target, refreshed, gap=0)
+            for index, mac in enumerate(learned):
+                case.header(members[4 + index], BROADCAST, mac, gap=0)
+            for mac in list(residents.values()) + [last]:
+                case.header(members[1], mac, target, gap=0)
+            case.drain(4)
+
+            for index, mac in enumerate(learned):
+                case.find(fdb_key(ni, vlan, mac), members[4 + index], FIND_WAY)
+            case.command(OP_LDROP_CHECK, flags=LDROP_EXACT, b32=len(learned))
+            for other in range(4):
+                case.table_read(TABLE_FDB, base | other)
+            for mac in list(residents.values()) + [last]:
+                case.header(members[1], mac, target, gap=8)
+            case.drain(4)
+    case.check_counters(skip=("ldrop",))
     case.save()
 
 

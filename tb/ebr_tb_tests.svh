@@ -166,7 +166,7 @@
   task automatic test_fdb();
     egress_mode = 0;
     axi_random = 1'b1;
-    for (int label = 1; label <= 10; label++)
+    for (int label = 1; label <= 11; label++)
       run_segment(label);
     if (latency_count == 0)
       fail("no unicast latency was judged");
