@@ -94,3 +94,63 @@ The figures before are counted from the survivors listed above. Survivor
 ``make bench`` and in ``signoff run --only lock,design,bench``, and the
 coverage check passes with them (lines 99.8%, branches 99.7%). Not run:
 gatesim, whose synthesized and final netlists were not built.
+
+Survivor 102 of the bank
+------------------------
+
+The bank's check at 8a48989 (M11) left one control survivor::
+
+    102,control,survived,,"rtl/ebr_bank_pending.v:230: u_pending.write_entry[3] stuck at 0 as the condition of 'if (write_entry[c]) begin', in the logic of u_pending.entry_way"
+
+With the mutant the last entry of the pending-write buffer of ``u_bank0``
+keeps the way that it started with, while its set and data still load.
+The mutant runs start every flop at all ones, so that way is 3. An aging
+step or a table write is issued only when the whole buffer is free, and it
+then gives way ``n`` entry ``n``. No learn was ever decided with three
+writes pending, so in every run the last entry was loaded for way 3 alone.
+A probe on the RTL, not committed, counted 88 such loads in ``fdb`` and 130
+in ``ecc``, and none for another way in any run.
+
+The ``fdb`` run gained a segment for each way of each bank. Headers whose
+lookup and learn fall on one set hold the bank's queue, because each
+request waits a cycle behind the other, and the learn writes nothing
+because it refreshes an entry of age 0. Four headers with new source
+stations queue behind them, and their learns issue in four consecutive
+cycles, so the fourth is decided into the last entry. That learn inserts
+into the way under test, the only invalid way of a set whose three other
+ways hold stations. The residents and the new key are looked up directly
+behind the burst and again after the drain, the four learned keys must be
+in the model's ways with no learn dropped, and the set is read back. The
+probe saw the last entry of every bank loaded once for each of ways 0, 1
+and 2 in the new segment. The list of runs is unchanged, and no RTL was
+changed.
+
+The mutant's own command (``mutants/runs/102.log.cmd``) with the new
+bench fails at the first burst, whose last learn goes to way 0. The
+resident of way 3 (session 1255) floods, since the new key has taken its
+way::
+
+    ERROR at 262127.0 ns, cycle 262127: descriptor 0 of header baebb392: got handle baebb392 session 50 vlan 910 kind 1 last 0, expected handle baebb392 session 1255 vlan 910 kind 0 last 1
+
+On a copy of the RTL with the mutant made by hand in every bank, the
+``fdb`` run of 8a48989 passes from all ones and fails from all
+zeros and from random values. The new ``fdb`` run fails from all three.
+
+``signoff run signoff/ebr_bank.toml --only mutants -j 2`` (M12)::
+
+    PASS  mutants      2 of 2 items passed, 332 s
+
+=========  ========================  =========================
+run        all modules (bar 85%)     control logic (bar 70%)
+=========  ========================  =========================
+M11        30 of 30 (100%)           19 of 20 (95.0%)
+M12        30 of 30 (100%)           20 of 20 (100%)
+=========  ========================  =========================
+
+Both runs drew the same 50 mutants. M11 took 309 s and M12 332 s. The
+``fdb`` run grew from 261,798 to 307,168 cycles and takes about 3 s. All
+12 runs pass in ``make bench`` (6.7 s of runs) and in ``signoff run
+--only bench`` of ``ebr_bank``, ``ebr_repl`` and ``ebr_top`` (15 of 15
+items each). The bank's coverage check passes as before (lines 99.3%,
+branches 98.4%). Not run: the top's and the replication partition's
+mutant checks, and gatesim, on the new bench.

@@ -396,6 +396,9 @@ M9   mutants, ebr_bank                   3234048                  30 of 30 and 1
 M10  mutants, ebr_repl                   3234048                  28 of 30 and 19 of 20 caught
 B4   bench, all 12 runs, resets at       d004635                  12 of 12 pass; ``both_reset`` fails with
      their minimum lengths                                        ``reg_rst_n`` at 8 ``clk`` cycles
+M11  mutants, ebr_bank                   8a48989                  30 of 30 and 19 of 20 caught; survivor 102
+M12  mutants, ebr_bank, four learns      78addde                  30 of 30 and 20 of 20 caught
+     back to back in ``fdb``
 ===  ==================================  =======================  ==========================================
 
 Hand-off runs
@@ -430,7 +433,8 @@ Records
 - ``mutants_gates.rst``: the gate checks that answered the top's survivors
   after M5, and the two that remain (M6).
 - ``mutants_control.rst``: the context write across a register reset that
-  answered survivor 98 of the top, and why survivor 105 is equivalent (M8).
+  answered survivor 98 of the top, and why survivor 105 is equivalent (M8),
+  and the learn burst that answered survivor 102 of the bank (M11, M12).
 - ``top_signoff_first.rst``: the bank's second repair stage (R7, S9), the
   first sign-off runs of the top (S10, S11), the own checks on its final
   netlists and the useful-skew trees (T4 to T7).
