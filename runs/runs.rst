@@ -399,6 +399,9 @@ B4   bench, all 12 runs, resets at       d004635                  12 of 12 pass;
 M11  mutants, ebr_bank                   8a48989                  30 of 30 and 19 of 20 caught; survivor 102
 M12  mutants, ebr_bank, four learns      78addde                  30 of 30 and 20 of 20 caught
      back to back in ``fdb``
+M13  mutants, ebr_top                    34a3712                  28 of 30 and 19 of 20 caught; survivors 1, 4
+                                                                  and 105 as in M8
+M14  mutants, ebr_repl                   34a3712                  28 of 30 and 19 of 20 caught, as in M10
 ===  ==================================  =======================  ==========================================
 
 Hand-off runs

@@ -142,7 +142,7 @@ Every known miss is listed in `signoff/pending`.
 | replica interval, `+test=flood` | at most 1,000 milli-cycles | 1000 | B3, S39 |
 | unicast latency without bank conflicts | at most 16 cycles | 15 in the workload; every covered unicast of every run by 16, judged by the bench's latency check (`+test=latency`: 17 and 18 cycles before d438f7b) | B3 at ede02f0 |
 | coverage of lines and branches | 90% | top 99.8% and 99.6%, bank 99.3% and 98.5%, replication 100% | d9648e2 |
-| mutants caught, all and control | 85% and 70% | bank 30/30 and 20/20, replication 28/30 and 19/20, top 28/30 and 19/20 (26/30 and 19/20 by the main bench alone) | M12, M10, M8 |
+| mutants caught, all and control | 85% and 70% | bank 30/30 and 20/20, replication 28/30 and 19/20, top 28/30 and 19/20 (26/30 and 19/20 by the main bench alone) | M12, M14, M13 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.9 ps, hold +4.8 ps, 29 checks (R11: the same figures) | S39, R12 at b2433f0 |
 | `ebr_bank` sign-off | SIGNOFF PASS | not met on the current RTL: R13 misses setup by 34.9 ps at SS on 18 endpoints (the injection flops of the pending-write buffer), hold +8.3 ps; RTL of 29ede1c not yet laid out (earlier RTL: PASS on R10, +8.0 and +8.2 ps, S20) | S40, R13 at b2433f0 |
 | `ebr_top` sign-off | SIGNOFF PASS | not met: on T19 the timing checks pass (slack, clocks, electrical, parasitics, corners, exceptions, constrained, sdc) and placement, grid and macros pass; routing fails with 371 spacing violations (no open, no short); drc, lvs, power and ir not run on T14 to T19; the logic checks passed on T17 (S34) and were not run on T19; record not yet recorded | S36, T19 at 01861a5; S34, T17 |
