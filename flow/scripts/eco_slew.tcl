@@ -48,8 +48,14 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
 global_route -start_incremental
+# Routing every net again moves slews: on the bank R14 the A2 loads of one
+# 47-pin net rose from 286 to 329 ps after 29 buffers went in beside them.
+# Every load pin over 85% of the library's 320 ps limit therefore gets its
+# buffer, and the limit is restored for the reports after.
 set report $build_dir/${stage}_slew.rpt
+set_max_transition 272 [current_design]
 report_check_types -max_slew -violators > $report
+set_max_transition 320 [current_design]
 set violators {}
 set in [open $report]
 foreach line [split [read $in] \n] {
