@@ -92,6 +92,66 @@ on R13's routed views and stopped with S40, whose drc, gatesim and mutant
 checks had not finished; with a new bank, the stages from the clock tree
 on have to run on its views.
 
+The bank on 29ede1c (R14, S41)
+------------------------------
+
+R14 is the bank from synthesis on 29ede1c by ``make bank-final`` at six
+threads. The injection flops no longer limit it, and the slew stage leaves
+it at -1.0 ps on the flow's extraction:
+
+=============  ========  ========================================================
+stage          time      result
+=============  ========  ========================================================
+detailed rte   3,106 s   0 violations
+repair         3,236 s   setup -40.0 ps before its repairs, -21.4 ps after
+slew stage     3,364 s   29 B1 pins buffered, -1.0 ps after (flow's SS)
+S41            1,737 s   setup +4.5 ps at SS, hold +7.9 ps at FF; electrical
+                         fails on 8 pins at FF
+=============  ========  ========================================================
+
+The slew stage buffered the 29 load pins that were over the limit before
+it, and then routed every net again. The A2 pins of the same 29 gates sit
+on one net of 47 loads (``net2318``), which the new buffers and their wires
+pushed aside::
+
+    before the slew stage   _34129_/A2   285.8 ps
+    after it (S41, FF)      _34129_/A2   328.8 ps   limit 320 ps
+
+From dad4cc1 the stage buffers every load pin over 85% of the limit
+(272 ps), which on R14's repaired database takes 42 pins in place of 29,
+ten of them on ``net2318``. S41's slack check failed only on the pending row
+of R13's miss, which is removed; its record check fails on a wire length
+4.7% over the figure recorded from R10.
+
+The register ports against reg_clk (G8)
+---------------------------------------
+
+G8 is T22's clock tree, built on R13's views, routed globally in a scratch
+build at eight threads (2,823 s), to see the register ports against
+``clk_reg_out`` before the real run. The stage's two-corner session timed
+them far from either corner alone:
+
+==========================  ============  ===========  ===========
+path                        two corners   SS alone     FF alone
+==========================  ============  ===========  ===========
+``reg_clk`` edge, early     342.0 ps      540.4 ps     342.0 ps
+``reg_clk`` edge, late      622.3 ps      622.3 ps     390.5 ps
+``s_axil_rdata[19]`` hold   -37.1 ps FF   +471.2 ps    +225.1 ps
+``s_axil_awready`` setup    +43.9 ps SS   +291.1 ps    +661.0 ps
+==========================  ============  ===========  ===========
+
+With both corners loaded, OpenSTA gives the generated clock on the port
+the earliest edge of either corner for setup and the latest for hold, so
+the flow repairs the register outputs against a window some 200 ps
+narrower at each end than sign-off sees. Defining ``clk_reg_out`` from
+``clk`` in place of ``clk_reg`` changes none of these figures. The error
+is pessimistic both ways: the flow's hold repair put 295 buffers on the
+register outputs and stopped at -37.1 ps, where the single corners give
++225 ps, and the outputs keep 291 ps of setup at SS. The inputs are not
+affected, since a launching edge takes the latest (setup) or earliest
+(hold) of the two corners, which is the binding one. Nothing was changed
+for it; the own flat timing check and sign-off load one corner a session.
+
 Not done
 --------
 

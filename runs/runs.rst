@@ -150,6 +150,10 @@ E6h  ebr_top     3146ac5     eco hold     +10.6   0      +5.0   n/a       0    s
 R12  ebr_repl    b2433f0     final        +175.9  0      +4.8   0         0    n/a           883
 R13  ebr_bank    b2433f0     slew eco     -34.9   -375   +8.3   0         0    n/a           n/a
 T22  ebr_top     3234048     placement    -43.0   -1.2   n/a    n/a       n/a  n/a           n/a
+R14  ebr_bank    29ede1c     repair       -21.4   n/a    +7.8   n/a       0    n/a           n/a
+R14  ebr_bank    29ede1c     slew eco     -1.0    n/a    +7.9   n/a       0    n/a           n/a
+R14  ebr_bank    29ede1c     final        +4.5    0      +7.9   0         0    n/a           n/a
+G8   ebr_top     see record  global rte   +19.7   0      -37.1  41        n/a  42,017        6,840
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -370,6 +374,11 @@ S40  ebr_bank    FAIL (slack)                  R13 (3 jobs): setup -34.9 ps at S
                                                every other check that had finished at
                                                1,353 s passes; stopped after that, drc,
                                                gatesim and mutants with no verdict
+S41  ebr_bank    FAIL (electrical, record)     R14 (3 jobs, 1,737 s): setup +4.5 ps, hold +7.9
+                                               ps; 8 pins on one net over the slew limit at
+                                               FF, 0.3288 ns against 0.32; wire length 4.7%
+                                               over the recorded figure; slack failed only
+                                               on its pending row, now removed
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs
