@@ -154,6 +154,7 @@ R14  ebr_bank    29ede1c     repair       -21.4   n/a    +7.8   n/a       0    n
 R14  ebr_bank    29ede1c     slew eco     -1.0    n/a    +7.9   n/a       0    n/a           n/a
 R14  ebr_bank    29ede1c     final        +4.5    0      +7.9   0         0    n/a           n/a
 G8   ebr_top     see record  global rte   +19.7   0      -37.1  41        n/a  42,017        6,840
+T23  ebr_top     dad4cc1     placement    -81.6   -0.8   n/a    n/a       n/a  37,073        6,243
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
