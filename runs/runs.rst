@@ -154,6 +154,8 @@ R14  ebr_bank    29ede1c     repair       -21.4   n/a    +7.8   n/a       0    n
 R14  ebr_bank    29ede1c     slew eco     -1.0    n/a    +7.9   n/a       0    n/a           n/a
 R14  ebr_bank    29ede1c     final        +4.5    0      +7.9   0         0    n/a           n/a
 G8   ebr_top     see record  global rte   +19.7   0      -37.1  41        n/a  42,017        6,840
+R15  ebr_bank    dad4cc1     slew eco     -5.4    n/a    +8.4   n/a       0    n/a           n/a
+R15  ebr_bank    dad4cc1     final        +6.0    0      +8.4   0         0    n/a           n/a
 T23  ebr_top     dad4cc1     placement    -81.6   -0.8   n/a    n/a       n/a  37,073        6,243
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
@@ -380,6 +382,9 @@ S41  ebr_bank    FAIL (electrical, record)     R14 (3 jobs, 1,737 s): setup +4.5
                                                FF, 0.3288 ns against 0.32; wire length 4.7%
                                                over the recorded figure; slack failed only
                                                on its pending row, now removed
+S42  ebr_bank    FAIL (electrical, its pending  R15 (3 jobs, 1,594 s, ``--record``): setup
+                 row only)                     +6.0 ps, hold +8.4 ps, no slew miss; figures
+                                               written to ``runs/signoff.csv``
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs
