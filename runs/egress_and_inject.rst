@@ -123,6 +123,14 @@ ten of them on ``net2318``. S41's slack check failed only on the pending row
 of R13's miss, which is removed; its record check fails on a wire length
 4.7% over the figure recorded from R10.
 
+R15 is R14 from its repair stage on, with that margin. Its slew stage
+(2,682 s) buffered the 42 pins and left none over the limit; its setup
+fell from -1.0 to -5.4 ps on the flow's extraction, and the final stage,
+which reads each corner's parasitics as sign-off does, gives +6.0 ps
+(R14: +4.5 ps, equal to S41). S42 on R15 passes every check but the
+pending row of the slew miss, which is removed; setup +6.0 ps at SS, hold
++8.4 ps at FF, and its figures are recorded in ``runs/signoff.csv``.
+
 The register ports against reg_clk (G8)
 ---------------------------------------
 

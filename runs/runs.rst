@@ -157,6 +157,7 @@ G8   ebr_top     see record  global rte   +19.7   0      -37.1  41        n/a  4
 R15  ebr_bank    dad4cc1     slew eco     -5.4    n/a    +8.4   n/a       0    n/a           n/a
 R15  ebr_bank    dad4cc1     final        +6.0    0      +8.4   0         0    n/a           n/a
 T23  ebr_top     dad4cc1     placement    -81.6   -0.8   n/a    n/a       n/a  37,073        6,243
+T23  ebr_top     dad4cc1     clock tree   -230.1  -7.6   -31.2  n/a       n/a  41,343        6,724
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
