@@ -144,7 +144,7 @@ Every known miss is listed in `signoff/pending`.
 | coverage of lines and branches | 90% | top 99.8% and 99.6%, bank 99.3% and 98.5%, replication 100% | d9648e2 |
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 20/20, replication 28/30 and 19/20, top 28/30 and 19/20 (26/30 and 19/20 by the main bench alone) | M12, M14, M13 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.9 ps, hold +4.8 ps, 29 checks (R11: the same figures) | S39, R12 at b2433f0 |
-| `ebr_bank` sign-off | SIGNOFF PASS | not met on the current RTL: R13 misses setup by 34.9 ps at SS on 18 endpoints (the injection flops of the pending-write buffer), hold +8.3 ps; RTL of 29ede1c not yet laid out (earlier RTL: PASS on R10, +8.0 and +8.2 ps, S20) | S40, R13 at b2433f0 |
+| `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +6.0 ps at SS, hold +8.4 ps at FF, 29 checks (R13 on b2433f0 missed setup by 34.9 ps; R14 on 29ede1c missed the slew limit on 8 pins at FF) | S43, R15 at dad4cc1 |
 | `ebr_top` sign-off | SIGNOFF PASS | not met: on T19 the timing checks pass (slack, clocks, electrical, parasitics, corners, exceptions, constrained, sdc) and placement, grid and macros pass; routing fails with 371 spacing violations (no open, no short); drc, lvs, power and ir not run on T14 to T19; the logic checks passed on T17 (S34) and were not run on T19; record not yet recorded | S36, T19 at 01861a5; S34, T17 |
 | AXI4-Lite and `irq` budgets against `reg_clk` at its pin | 900 ps in and out | not yet judged by sign-off; on G8 (T22's clock tree on R13's views, globally routed, one corner a session) `s_axil_awready` setup +291.1 ps at SS and `s_axil_rdata[19]` hold +225.1 ps at FF; the flow's two-corner sessions read these outputs up to 230 ps too pessimistically (-37.1 ps hold) | G8 at 0ab2e56 |
 | top global route overflow | none | T14, T15 and T16: 0 gcell edges (T13: 8,237, every one on M7 over the banks, where the global router had copied the partitions' M6 strap obstructions) | T16, G3 at efa48ce |
