@@ -386,7 +386,7 @@ S41  ebr_bank    FAIL (electrical, record)     R14 (3 jobs, 1,737 s): setup +4.5
 S42  ebr_bank    FAIL (electrical, its pending  R15 (3 jobs, 1,594 s, ``--record``): setup
                  row only)                     +6.0 ps, hold +8.4 ps, no slew miss; figures
                                                written to ``runs/signoff.csv``
-S43  ebr_bank    PASS, 29 checks               R15 (3 jobs, 1,603 s): setup +6.0 ps, hold
+S43  ebr_bank    PASS, 29 checks               R15 (3 jobs, 1,715 s): setup +6.0 ps, hold
                                                +8.4 ps, record within 2% of S42's figures
 ===  ==========  ============================  =================================================
 
