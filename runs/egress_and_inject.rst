@@ -160,6 +160,29 @@ affected, since a launching edge takes the latest (setup) or earliest
 (hold) of the two corners, which is the binding one. Nothing was changed
 for it; the own flat timing check and sign-off load one corner a session.
 
+The top on R15's views (T23)
+----------------------------
+
+T23 is the top placed again on the bank's placed views of 29ede1c, whose
+placement differs from R13's, and built on R15's routed views from the
+clock tree on, at twelve threads from the clock tree:
+
+=============  ========  ========================================================
+stage          time      result
+=============  ========  ========================================================
+placement      872 s     setup -81.6 ps at SS (reorder state to the unicast
+                         counter, 12 levels)
+clock tree     957 s     -230.1 ps before repair; skew 132 ps, latest
+                         register 629 ps
+global rte     2,180 s   first pass 2 overflowed edges on M7; setup +19.8 ps;
+                         hold -47.6 ps with both corners loaded, 501 hold
+                         buffers
+=============  ========  ========================================================
+
+Every hold miss of the stage is a register output (``s_axil_bvalid``,
+``irq``, ``s_axil_rdata``), the two-corner error of G8. With one corner a
+session on the same database, hold is +1.8 ps at FF and +10.8 ps at SS.
+
 Not done
 --------
 

@@ -45,15 +45,14 @@ register ports and `irq` are now budgeted against `clk_reg_out` at the
 
 Every level is therefore laid out again from synthesis on the current
 RTL. The replication partition R12 passes `signoff run` (S39) with the
-figures of R11. The bank R13 misses setup by 34.9 ps at SS in its
-sign-off (S40; hold +8.3 ps, and every other check that had finished
-passes; drc, gatesim and mutants were stopped with no verdict), on 18 endpoints of the pending-write buffer's injection flops
-behind the late write enables; 29ede1c takes that select from the way
-choice instead (proven equal by Yosys on the bank), and its layout has not
-yet been built. The top T22 is placed, at setup -43.0 ps on
-placement parasitics (T16: -86.3 ps); its clock tree, routing, sign-off,
-ECO revision and hand-off views are not yet built, so whether the
-register ports meet their budgets against `reg_clk` is not yet known.
+figures of R11. The bank passes on the RTL of 29ede1c, which selects the
+injection word from the way choice (R15 at dad4cc1, S43: setup +6.0 ps,
+hold +8.4 ps); its slew stage now buffers every load pin over 85% of the
+limit, since R14 left 8 pins over it at FF. The top T23 is placed and
+routed globally on R15's views (setup +19.8 ps on the flow's estimate); its
+detailed routing, repair stages, sign-off, ECO revision and hand-off views
+are not yet built. The register ports against `reg_clk` have first figures
+from a global route (G8, one corner a session), not yet from sign-off.
 The figures of T19 and E6 below are of the earlier RTL and constraints.
 
 The partitions route their signals on M2 to M5 and leave M6 to their
