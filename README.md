@@ -21,7 +21,7 @@ between the banks and the replication partition, and crosses the
 partitions on M6 and M7 between their straps. It was drawn by
 `flow/scripts/layout_image.tcl` and reduced to 1,200 pixels with
 ImageMagick's `convert`. The placed top of run P9 and the routed
-partitions (the bank of R10, the replication partition of R11) are in
+partitions (the bank of R15, the replication partition of R11) are in
 `doc/images/`.
 
 ## Status
