@@ -20,7 +20,7 @@ column. The top's own logic sits west beside the session SRAM and east
 between the banks and the replication partition, and crosses the
 partitions on M6 and M7 between their straps. It was drawn by
 `flow/scripts/layout_image.tcl` and reduced to 1,200 pixels with
-ImageMagick's `convert`. The placed top of run P9 and the routed
+ImageMagick's `convert`. The placed top of run T23 and the routed
 partitions (the bank of R15, the replication partition of R11) are in
 `doc/images/`.
 
