@@ -202,9 +202,10 @@ gate input and table-hold checks out, because the netlists of the gatesim
 and mutant runs lack the RTL names that those checks read. The function
 checks and the flow run side by side, and the steps share the cores that
 the run may use (`nproc`, or `CI_CORES`). Each step has its log in
-`build/ci/`. A clean clone of f2ac1ab passed all 19 steps in 18 min 42 s at
-`CI_CORES=8`, beside a bank layout run at six threads; its `make bench`
-step took 134 s and `make unit` 251 s.
+`build/ci/`. A clean clone of 10c17db passed all 19 steps in 34 min 17 s at
+`CI_CORES=3`, beside the top's detailed route at twelve threads; its `make
+bench` step took 124 s and `make unit` 255 s (f2ac1ab: 18 min 42 s at
+`CI_CORES=8`).
 
 | command | does |
 |---|---|
