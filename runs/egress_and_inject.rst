@@ -177,6 +177,9 @@ clock tree     957 s     -230.1 ps before repair; skew 132 ps, latest
 global rte     2,180 s   first pass 2 overflowed edges on M7; setup +19.8 ps;
                          hold -47.6 ps with both corners loaded, 501 hold
                          buffers
+detailed rte   6,286 s   17,139 violations after the first pass, 2,436 after
+                         the second, 0 after the sixth; 27 GB at twelve
+                         threads, beside CI at three cores
 =============  ========  ========================================================
 
 Every hold miss of the stage is a register output (``s_axil_bvalid``,
@@ -186,7 +189,9 @@ session on the same database, hold is +1.8 ps at FF and +10.8 ps at SS.
 Not done
 --------
 
-The bank on 29ede1c, T22's routed stages, the ECO revision on T22, the
-hand-off views, and the sign-off of the top in either revision. Whether
-the register ports meet their budgets against ``reg_clk`` is therefore
-not known.
+T23's repair, fix, check and final stages (the repair stage was running
+at the stop), the ECO revision on T23, the hand-off views, and the
+sign-off of the top in either revision. Whether the register ports meet
+their budgets against ``reg_clk`` at sign-off, and whether sign-off's sdc
+check takes ``clk_reg_out`` as their reference under the limits' default
+reference (the mean register arrival), is therefore not known.

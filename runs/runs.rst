@@ -159,6 +159,7 @@ R15  ebr_bank    dad4cc1     final        +6.0    0      +8.4   0         0    n
 T23  ebr_top     dad4cc1     placement    -81.6   -0.8   n/a    n/a       n/a  37,073        6,243
 T23  ebr_top     dad4cc1     clock tree   -230.1  -7.6   -31.2  n/a       n/a  41,343        6,724
 T23  ebr_top     dad4cc1     global rte   +19.8   0      -47.6  2         n/a  42,254        6,872
+T23  ebr_top     dad4cc1     routed       n/a     n/a    n/a    2         0    42,254        6,872
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and

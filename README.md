@@ -49,9 +49,9 @@ figures of R11. The bank passes on the RTL of 29ede1c, which selects the
 injection word from the way choice (R15 at dad4cc1, S43: setup +6.0 ps,
 hold +8.4 ps); its slew stage now buffers every load pin over 85% of the
 limit, since R14 left 8 pins over it at FF. The top T23 is placed and
-routed globally on R15's views (setup +19.8 ps on the flow's estimate); its
-detailed routing, repair stages, sign-off, ECO revision and hand-off views
-are not yet built. The register ports against `reg_clk` have first figures
+routed on R15's views (setup +19.8 ps on the flow's global route
+estimate, detailed route with no violation); its repair and fix stages,
+sign-off, ECO revision and hand-off views are not yet built. The register ports against `reg_clk` have first figures
 from a global route (G8, one corner a session), not yet from sign-off.
 The figures of T19 and E6 below are of the earlier RTL and constraints.
 
