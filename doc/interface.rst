@@ -323,9 +323,10 @@ address  name              access  fields
                                    held high, busy reads 1 when the read's
                                    address handshake is at least one
                                    ``clk_reg`` cycle after the ``TBL_CMD``
-                                   handshake and at least two before that
-                                   write's ``bvalid`` first rises, and 0
-                                   when it is later.
+                                   handshake and before the ``clk_reg``
+                                   edge on which that write's ``bvalid``
+                                   rises, and 0 when it is on that edge or
+                                   later.
 0x000C   ``AGE_PERIOD``    RW      31:0 core cycles between aging ticks
                                    (0: none)
 0x0010   ``IRQ_STATUS``    RW1C    0 ECC corrected, 1 ECC uncorrectable,

@@ -139,7 +139,7 @@ Every known miss is listed in `signoff/pending`.
 |---|---|---|---|
 | header interval, `+test=workload` | at most 2,000 milli-cycles | 2000 | B3, S39 |
 | replica interval, `+test=flood` | at most 1,000 milli-cycles | 1000 | B3, S39 |
-| unicast latency without bank conflicts | at most 16 cycles | 15 in the workload; every covered unicast of every run by 16, judged by the bench's latency check (`+test=latency`: 17 and 18 cycles before d438f7b) | B3 at ede02f0 |
+| unicast latency without bank conflicts | at most 16 cycles | 15 in the workload; every covered unicast of every run by 16, judged by the bench's latency check | B3 at ede02f0 |
 | coverage of lines and branches | 90% | top 99.8% and 99.6%, bank 99.3% and 98.5%, replication 100% | d9648e2 |
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 20/20, replication 28/30 and 19/20, top 28/30 and 19/20 (26/30 and 19/20 by the main bench alone) | M12, M14, M13 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.9 ps, hold +4.8 ps, 29 checks (R11: the same figures) | S39, R12 at b2433f0 |
