@@ -38,11 +38,14 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# the AXI4-Lite master runs on the forwarded register clock, so these ports
+# count from reg_clk at its pin
 [[timing.port]]
 name = ["s_axil_*", "irq"]
 modes = ["func"]
 input_ns = [0.0, 0.9]
 output_ns = [0.0, 0.9]
+against = "pin"
 
 [[timing.port]]
 name = ["*"]
