@@ -160,6 +160,16 @@ T23  ebr_top     dad4cc1     placement    -81.6   -0.8   n/a    n/a       n/a  3
 T23  ebr_top     dad4cc1     clock tree   -230.1  -7.6   -31.2  n/a       n/a  41,343        6,724
 T23  ebr_top     dad4cc1     global rte   +19.8   0      -47.6  2         n/a  42,254        6,872
 T23  ebr_top     dad4cc1     routed       n/a     n/a    n/a    2         0    42,254        6,872
+T23  ebr_top     dad4cc1     repair       -6.7    -0.0   -40.6  n/a       32   see record    n/a
+T23  ebr_top     dad4cc1     clean-up     n/a     n/a    n/a    n/a       3    see record    n/a
+T23  ebr_top     dad4cc1     fix          -127.7  -3.9   -16.0  n/a       17   see record    n/a
+T23  ebr_top     dad4cc1     fix clean    n/a     n/a    n/a    n/a       0    see record    n/a
+T23  ebr_top     dad4cc1     fix second   -10.6   -0.0   -14.8  n/a       24   see record    n/a
+T23  ebr_top     dad4cc1     2nd clean    n/a     n/a    n/a    n/a       0    see record    n/a
+T23  ebr_top     dad4cc1     check        n/a     n/a    n/a    n/a       751  see record    n/a
+T23  ebr_top     dad4cc1     check clean  n/a     n/a    n/a    n/a       23   see record    n/a
+T23  ebr_top     dad4cc1     2nd check c  n/a     n/a    n/a    n/a       0    see record    n/a
+T23  ebr_top     dad4cc1     final        -33.0   -0.3   -16.5  n/a       n/a  see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
