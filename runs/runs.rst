@@ -400,6 +400,15 @@ S42  ebr_bank    FAIL (electrical, its pending  R15 (3 jobs, 1,594 s, ``--record
                                                written to ``runs/signoff.csv``
 S43  ebr_bank    PASS, 29 checks               R15 (3 jobs, 1,715 s): setup +6.0 ps, hold
                                                +8.4 ps, record within 2% of S42's figures
+S44  ebr_top     FAIL (slack, clocks)          T23 at dad4cc1, ``--only timing -j 4`` (3,987
+                                               s): setup +4.0 ps (SS), hold -16.5 ps (FF,
+                                               func and shift, 12 endpoints), port skew
+                                               55.4 ps (SS) and 53.6 ps (FF) against 50 ps;
+                                               register ports against ``reg_clk`` at its
+                                               pin: setup +14.2 ps (``s_axil_arready``),
+                                               hold +228.1 ps; sdc, electrical,
+                                               parasitics, corners, exceptions and
+                                               constrained pass
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

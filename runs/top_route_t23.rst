@@ -60,3 +60,53 @@ egress registers (``u_reorder.handle[29][29]`` to
 the second fix gave a buffer. Sessions with several corners mix the
 latency of the divided clock and of the forwarded clock; sign-off times
 one corner a session, and its figures decide (see the sign-off runs).
+
+Sign-off of the timing checks (S44)
+-----------------------------------
+
+``signoff run signoff/ebr_top.toml --only timing -j 4`` on T23 with the
+limits whose register entry reads ``against = "pin"`` (3,987 s)::
+
+    PASS  electrical   13 of 13 items passed, 2761 s
+    PASS  parasitics   3 of 3 items passed, 2764 s
+    FAIL  slack        34 of 36 items passed, 2765 s
+            fail hold/func/FF: -0.016547 ns (at least 0), u_repl/tbl_rsp_data[6] to trepl_rsp_data[6]$_DFFE_PP_/D; 12 of 14570 endpoints miss, by 0.02839 ns in all
+            fail hold/shift/FF: -0.016547 ns (at least 0), u_repl/tbl_rsp_data[6] to trepl_rsp_data[6]$_DFFE_PP_/D; 12 of 21425 endpoints miss, by 0.02839 ns in all
+    PASS  corners      11 of 11 items passed, 2765 s
+    PASS  exceptions   3 of 3 items passed, 3986 s
+    PASS  constrained  19 of 19 items passed, 3986 s
+    FAIL  clocks       14 of 16 items passed, 3986 s
+            fail port_skew/func/SS/clk: 0.055399 ns (at most 0.05), u_table_engine.write_word[17]$_DFFE_PP_/CLK at 0.56, mean 0.5046; 2 of 301 port registers over
+            fail port_skew/func/FF/clk: 0.053565 ns (at most 0.05), u_req_xbar.req_data[304]$_DFF_P_/CLK at 0.3757, mean 0.3221; 1 of 301 port registers over
+    PASS  sdc          20 of 20 items passed, 3987 s
+    figures: period_ns=1 setup_slack_ns=0.004026 hold_slack_ns=-0.016547 timed_endpoints=36231 exceptions=5 excepted_endpoints=8 max_delays_ns=1
+
+Setup at SS is met: +4.0 ps in ``clk_reg`` (``u_table_engine.tcpl_tag[1]``
+to ``u_regs.tbl_data[63]``, the path on which the final stage read
+-33.0 ps), +8.0 ps in ``clk``. The final stage's setup miss came from its
+two-corner session, which gave the capture clock ``clk_reg`` 443.4 ps of
+latency where sign-off, one corner a session, gives it 473.3 ps.
+
+The register ports, timed against ``clk_reg_out`` at the ``reg_clk`` pin
+with 900 ps outside: ``s_axil_arready`` setup +14.2 ps at SS, the worst
+path of the ``clk_reg_out`` group (its register launches at 532.2 ps, and
+the path carries five hold cells that the flow's two-corner sessions
+added, about 570 ps); register inputs lie in the ``clk_reg`` group, whose
+worst setup is +4.0 ps on an internal path; output hold +228.1 ps at FF
+(``s_axil_rdata[28]``), and no hold miss in ``clk_reg``.
+
+The hold misses at FF are real on sign-off's extraction as well:
+``u_repl/tbl_rsp_data[6]`` arrives 139.4 ps after the partition's clock
+pin at 186.2 ps, and the top register's clock arrives at 395.2 ps. The
+second fix repaired hold from partition outputs with a 12 ps margin
+before the whole-die check, whose clean-ups routed 551 nets again.
+
+Own checks on S44's netlist and parasitics with R15 (S43) and R12 (S39):
+``make check-clock-tree``: ``clk`` insertion 660.4 ps at
+``u_counters.ecc_corr_q[1]`` (limit 600), skew 259.5 ps over all levels
+(limit 100), ``clk_reg`` skew 47.3 ps; ``make check-flat-timing``: SS
+passes in both modes (func setup +4.0 ps, hold +9.1 ps), TT misses hold by
+1.7 ps and FF by 22.0 ps in both modes, on the paths of the slack check.
+Not run on T23: placement, macros, grid, routing, antenna, drc, lvs,
+power, ir, the logic checks, levels, goals and record; scan shift and idle
+power; hand-off views.
