@@ -170,6 +170,7 @@ T23  ebr_top     dad4cc1     check        n/a     n/a    n/a    n/a       751  s
 T23  ebr_top     dad4cc1     check clean  n/a     n/a    n/a    n/a       23   see record    n/a
 T23  ebr_top     dad4cc1     2nd check c  n/a     n/a    n/a    n/a       0    see record    n/a
 T23  ebr_top     dad4cc1     final        -33.0   -0.3   -16.5  n/a       n/a  see record    n/a
+E7   ebr_top     dad4cc1     eco final    -33.0   n/a    -15.1  n/a       0    see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -409,6 +410,12 @@ S44  ebr_top     FAIL (slack, clocks)          T23 at dad4cc1, ``--only timing -
                                                hold +228.1 ps; sdc, electrical,
                                                parasitics, corners, exceptions and
                                                constrained pass
+S45  ebr_top     PARTIAL, 3 passed             T23, ``--only placement,macros,grid -j 3``
+                                               (1,308 s)
+S46  ebr_top     FAIL (pending row only)       ECO revision E7 on T23, ``--only
+                                               slack,frozen -j 4`` (2,453 s): setup +2.4
+                                               ps, hold +3.6 ps; frozen passes (608 of
+                                               1,500 cells); the ECO slack row removed
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

@@ -107,6 +107,23 @@ Own checks on S44's netlist and parasitics with R15 (S43) and R12 (S39):
 (limit 100), ``clk_reg`` skew 47.3 ps; ``make check-flat-timing``: SS
 passes in both modes (func setup +4.0 ps, hold +9.1 ps), TT misses hold by
 1.7 ps and FF by 22.0 ps in both modes, on the paths of the slack check.
-Not run on T23: placement, macros, grid, routing, antenna, drc, lvs,
+Placement, macros and grid pass (S45). Not run on T23: routing, antenna, drc, lvs,
 power, ir, the logic checks, levels, goals and record; scan shift and idle
-power; hand-off views.
+power (run later, below); hand-off views.
+
+ECO revision E7 and S45, S46
+----------------------------
+
+``make eco`` at dad4cc1 on T23, eight threads: ECO stage 1,642 s (157
+cells added, 291 resized, 75 moved; 4 markers), clean-up 516 s (0),
+hold session 1,228 s (85 delay cells), its clean-up 513 s (0 markers),
+timing session 265 s (two corners in one session: setup -33.0 ps, hold
+-15.1 ps, the same mixed-latency readings as T23's final stage; worst
+``clk`` hold +3.6 ps). ``signoff run signoff/ebr_top_eco.toml --only
+slack,frozen -j 4`` (S46): frozen passes (706 s), slack passes in every
+mode and corner (setup +2.4 ps, hold +3.6 ps) and failed only on the
+pending row ``ebr_top_eco:slack``, now removed; ``make check-eco-cells``
+on its report: 242 added, 291 resized, 75 moved, 608 of 1,500. S45 on
+T23: placement, grid and macros pass. Scan shift: 16 chains of 1,350 to
+1,351 flops shift (``scripts/scan_shift.sh``); idle power 7.25% of full
+load (``scripts/idle_power.sh``).

@@ -12,126 +12,68 @@ four copies of `ebr_bank` and one `ebr_repl`, 22 SRAMs in all.
 
 ![routed top level](doc/images/ebr_top_route.png)
 
-The picture is the routed top level of run T19 in `runs/runs.rst` (RTL of
-19f4145, flow of 01861a5): the four banks as a 2 x 2 cluster with
-crossbar strips north of, between and south of its rows, the replication
-partition upright in the north-east corner, the session SRAM in the west
-column. The top's own logic sits west beside the session SRAM and east
-between the banks and the replication partition, and crosses the
-partitions on M6 and M7 between their straps. It was drawn by
-`flow/scripts/layout_image.tcl` and reduced to 1,200 pixels with
-ImageMagick's `convert`. The placed top of run T23 and the routed
-partitions (the bank of R15, the replication partition of R11) are in
-`doc/images/`.
+The picture is the routed top level of run T23 in `runs/runs.rst` (RTL of
+29ede1c, flow of dad4cc1) on the bank of R15 and the replication partition
+of R12: the four banks as a 2 x 2 cluster with crossbar strips north of,
+between and south of its rows, the replication partition upright in the
+north-east corner, the session SRAM in the west column. The top's own
+logic sits west beside the session SRAM and east between the banks and
+the replication partition, and crosses the partitions on M6 and M7
+between their straps. It was drawn by `flow/scripts/layout_image.tcl` and
+reduced to 1,200 pixels with ImageMagick's `convert`. The placed top of
+run T23 and the routed bank R15 are in `doc/images/`.
 
 ## Status
 
 Release 1.0 is the hand-off of the routed top T17 and of its ECO revision
 E5, built with the flow of 19e827a on the bank of R10 and the replication
 partition of R11 (hand-off H3). It is not signed off, and its RTL is older
-than the current one. The misses stand in `signoff/pending` with their
-figures and causes.
+than the current one.
 
-The RTL has two repairs since then. The reorder stage gives the egress
-slot first to a unicast or drop made ready by a conflict-free bank result
-(d438f7b), so that every unicast that the latency limit covers is shown by
-cycle 16, and the pending-write buffer encodes every write of an entry
-afresh, so that a refresh or station move after an injected table write
-does not keep its flips (b2433f0). Each has a test that fails on the RTL
-before it: the bench's `+test=latency` run with its latency check, and
-the bank unit bench's injected-write cases at depths 8 and 16. The
-register ports and `irq` are now budgeted against `clk_reg_out` at the
-`reg_clk` pin, with output hold against the master's edge (0ab2e56).
+The current RTL is laid out at every level. The replication partition R12
+passes `signoff run` (S39: setup +175.9 ps, hold +4.8 ps) and the bank R15
+passes (S43: setup +6.0 ps, hold +8.4 ps). The top T23 (flow of dad4cc1 on
+their final views) is routed through the repair, fix, second fix and
+whole-die check stages to no marker on the flow's router
+(`runs/top_route_t23.rst`). Its timing checks (S44) pass setup (+4.0 ps at
+SS), sdc, electrical, parasitics, corners, exceptions and constrained, and
+fail hold at FF by 16.5 ps on 12 endpoints in both modes
+(`u_repl/tbl_rsp_data[6]` to `trepl_rsp_data[6]`, partition outputs and
+egress registers) and port skew (55.4 ps at SS on 2 of 301 port
+registers, against 50 ps). The register ports and `irq`, timed against
+`clk_reg_out` at the `reg_clk` pin with the limits' `against = "pin"`,
+meet 900 ps: setup +14.2 ps at SS (`s_axil_arready`) and hold +228.1 ps at
+FF. Placement, macros and grid pass (S45). Not run on T23: routing,
+antenna, drc, lvs, power, ir, the logic checks, levels, goals and record,
+and the hand-off views. Scan shift (16 chains of 1,350 to 1,351 flops) and
+idle power (7.25% of full load) pass on T23, R15 and R12 (own scripts).
 
-Every level is therefore laid out again from synthesis on the current
-RTL. The replication partition R12 passes `signoff run` (S39) with the
-figures of R11. The bank passes on the RTL of 29ede1c, which selects the
-injection word from the way choice (R15 at dad4cc1, S43: setup +6.0 ps,
-hold +8.4 ps); its slew stage now buffers every load pin over 85% of the
-limit, since R14 left 8 pins over it at FF. The top T23 is placed and
-routed on R15's views (setup +19.8 ps on the flow's global route
-estimate, detailed route with no violation); its repair and fix stages,
-sign-off, ECO revision and hand-off views are not yet built. The register ports against `reg_clk` have first figures
-from a global route (G8, one corner a session), not yet from sign-off.
-The figures of T19 and E6 below are of the earlier RTL and constraints.
+The ECO revision E7 is `make eco` at dad4cc1 on T23 (ECO stage, clean-up,
+hold session and its clean-up; 157 cells added, 291 resized and 75 moved
+by the ECO stage and 85 delay cells by the hold session, from their
+logs). Its sign-off with `--only slack,frozen` (S46) passes both: setup
++2.4 ps and hold +3.6 ps in every mode and corner, and the frozen
+placement, logic, tree and outline. Its other checks were not run.
 
-The partitions route their signals on M2 to M5 and leave M6 to their
-supply straps, so the top routes over them on M6 and M7.
-
-The top's routed stages (`runs/top_fix_second.rst`): after the detailed
-route, a repair stage, a post-route fix stage and a second fix stage each
-time the route's own extraction and route their changed nets again, and
-each is followed by a clean-up of that route's markers. The second fix
-resizes and swaps thresholds only for setup, gives register clock pins
-over the clock slew limit a buffer of their own, and repairs hold with a
-12 ps margin on paths from partition outputs. Every stage that extracted
-in its own session had dropped the router's patches of every net that it
-did not route again (T17's final database kept 1,357 of 76,321), and
-sign-off's routing check found tens of thousands of minimum-area markers;
-the stages now extract in a session of their own. T19 rebuilds T16's
-detailed route through all of these stages. After them come a rule check
-of the whole die with the router's own check and two clean-ups of its
-markers, which hold every other net with its patches and leave clock nets
-as they are (`runs/top_route_check.rst`). On T20 (T19's build) the check
-found 979 markers where the last clean-up had reported one, and the
-clean-ups ended with none, but sign-off's routing check still found new
-markers beside held nets in the strips that it read (S38, stopped for
-memory), and the clean-ups had moved clock nets (setup -3.2 ps, hold
--5.0 ps in the final stage; clock nets are left alone from ccb9df9). T21
-repeated them with that change and was lost with the machine before its
-final stage.
-
-`signoff run` on T19 (S36, in two parts side by side: the timing checks,
-and placement, macros, grid, routing and antenna) passes corners,
-parasitics, electrical, placement and grid, and slack in every mode and
-corner: setup +10.6 ps at SS in `func` (`u_req_xbar.barrier[1]` to
-`u_req_xbar.req_data[155]`), hold +3.2 ps at FF (T17: setup -37.6 ps,
-hold -0.14 ps, S34), and clocks: clock pin slew and port skew pass
-(the second fix gave `u_regs.completion_seen` and `scan_lockup_1_6` a
-clock buffer each; T17: 107.3 ps at TT). Macros pass as well. Its
-routing check fails with 371 rule violations and no open or short
-(6,624 s): 323 corner spacing on M2 to M5, 46 end-of-line, 2 metal
-spacing; those read in its first strip lie mostly between a net that a
-repair or fix stage added and a neighbour that the stage's route held as
-fixed shapes, which the flow's router does not report (T17: tens of
-thousands of minimum-area markers). Not run on T19:
-drc, lvs, power, ir, and the bench, coverage and mutant checks (which CI
-runs on the RTL); the logic checks (equiv, rtl, structure, gatesim,
-crossings, size, design) passed on T17 (S34) and were not run again.
-
-The own checks on T19 with R10 and R11: flat timing passes in both modes at
-every corner (setup +8.0 ps at SS in `func`, hold +2.0 ps at FF in
-`shift` and +3.2 ps in `func`; T17: -37.6 and -6.4 ps). The clock tree
-still fails: `clk` insertion 617.8 ps at `u_table_engine.tcpl_data[24]`
-(limit 600), skew 186.4 ps over all levels (limit 100) and `clk_reg` skew
-124.7 ps; T19 keeps T16's tree. Scan shift and idle power were not run on
-T19 (on T17: 16 chains of 1,344 to 1,346 flops, 7.32% of full load).
-
-The ECO revision E6 is the ECO stage of 01861a5 on T19 (a stage that now
-keeps registers at their size during its port repair): 151 cells added,
-427 resized, 56 moved (634 of at most 1,500, from the stage's own log; the
-own count from sign-off's frozen figures was not run). On the flow's
-extraction its port paths meet the ECO budgets (ingress in +35.8 ps setup
-and +2.9 ps hold, out +156.1 and +145.2 ps; egress in +30.3 and +28.6 ps,
-out +21.2 and +162.1 ps) and setup is +10.6 ps, but hold misses by 4.0 ps at
-FF on straight scan paths among the egress registers
-(`u_egress.egr_data[23]` to `u_egress.spare_data[9]`'s SI pin): keeping
-the register's size did not remove the miss that E5 showed (-1.2 ps):
-the path has no delay but the register's clock-to-output, and the ECO
-changes that output's net (2.3 fF at QN on E6). The ECO now has a hold
-session on its routed database (`eco/ebr_top_eco_hold.tcl`); tried on E6
-(E6h), it gave 24 endpoints a delay cell and read hold +5.0 ps and setup
-+10.6 ps on the flow's extraction. Neither E6 nor E6h has been judged by
-`signoff run`. The
-ECO revision of release 1.0 is still E5 (S35: setup -37.6 ps from its
-base, hold -1.2 ps on the same kind of path, clock pin slew 107.3 ps).
+The top's routed stages (`runs/top_fix_second.rst`,
+`runs/top_route_check.rst`): after the detailed route, a repair stage, a
+post-route fix stage and a second fix stage each extract in a session of
+their own, route their changed nets again and clean that route's markers;
+the second fix resizes and swaps thresholds only for setup, gives register
+clock pins over the clock slew limit a buffer of their own, and repairs
+hold with a 12 ps margin on paths from partition outputs. A rule check of
+the whole die with the router's own check and two clean-ups of its markers
+follow, holding every other net with its patches and leaving clock nets as
+they are. The base has no hold repair after the whole-die clean-ups, whose
+routes are where T23's hold misses stand. The partitions route their
+signals on M2 to M5 and leave M6 to their supply straps, so the top routes
+over them on M6 and M7.
 
 `signoff run --release` was not tried, since items are open. `make
-signoff` has not yet run end to end from a clean checkout: T17 and T19
-were built stage by stage with the committed scripts of the commits named
-in `runs/runs.rst`, in builds outside the checkout, and the hand-off views
-of T17 and E5 by `make handoff-base` and `make handoff-eco` on those
-databases.
+signoff` has not yet run end to end from a clean checkout: T23 was built
+stage by stage by `make top-final` and `make eco` at the commits named in
+`runs/runs.rst`, in a build outside the checkout, and the hand-off views
+of release 1.0 by `make handoff-base` and `make handoff-eco` on T17 and E5.
 
 Every known miss is listed in `signoff/pending`.
 
@@ -144,26 +86,26 @@ Every known miss is listed in `signoff/pending`.
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 20/20, replication 28/30 and 19/20, top 28/30 and 19/20 (26/30 and 19/20 by the main bench alone) | M12, M14, M13 |
 | `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.9 ps, hold +4.8 ps, 29 checks (R11: the same figures) | S39, R12 at b2433f0 |
 | `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +6.0 ps at SS, hold +8.4 ps at FF, 29 checks (R13 on b2433f0 missed setup by 34.9 ps; R14 on 29ede1c missed the slew limit on 8 pins at FF) | S43, R15 at dad4cc1 |
-| `ebr_top` sign-off | SIGNOFF PASS | not met: on T19 the timing checks pass (slack, clocks, electrical, parasitics, corners, exceptions, constrained, sdc) and placement, grid and macros pass; routing fails with 371 spacing violations (no open, no short); drc, lvs, power and ir not run on T14 to T19; the logic checks passed on T17 (S34) and were not run on T19; record not yet recorded | S36, T19 at 01861a5; S34, T17 |
-| AXI4-Lite and `irq` budgets against `reg_clk` at its pin | 900 ps in and out | not yet judged by sign-off; on G8 (T22's clock tree on R13's views, globally routed, one corner a session) `s_axil_awready` setup +291.1 ps at SS and `s_axil_rdata[19]` hold +225.1 ps at FF; the flow's two-corner sessions read these outputs up to 230 ps too pessimistically (-37.1 ps hold) | G8 at 0ab2e56 |
+| `ebr_top` sign-off | SIGNOFF PASS | not met on T23: the timing checks fail hold (-16.5 ps at FF, 12 endpoints, both modes) and port skew (55.4 ps); sdc, electrical, parasitics, corners, exceptions and constrained pass; placement, macros and grid pass (S45); the routing, antenna, drc, lvs, power, ir, logic, levels, goals and record checks not run on T23 | S44, T23 at dad4cc1 |
+| AXI4-Lite and `irq` budgets against `reg_clk` at its pin | 900 ps in and out | met on T23 at sign-off: setup +14.2 ps at SS (`s_axil_arready`), register inputs within the `clk_reg` group's +4.0 ps, output hold +228.1 ps at FF (`s_axil_rdata[28]`) | S44, T23 at dad4cc1 |
 | top global route overflow | none | T14, T15 and T16: 0 gcell edges (T13: 8,237, every one on M7 over the banks, where the global router had copied the partitions' M6 strap obstructions) | T16, G3 at efa48ce |
-| top setup, routed | no negative slack | met on T19: +10.6 ps at SS in `func` (final stage and sign-off); T17: -37.6 ps; T16: -78.3 ps | S36, T19 at 01861a5 |
-| top hold, routed | no negative slack | met on T19: +3.2 ps at FF (final stage and sign-off, both modes); T17: -0.14 ps | S36, T19 |
-| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met on T19: 617.8 ps on `clk` at `u_table_engine.tcpl_data[24]`, on extracted wires at SS (T17: 617.1 ps; T15: 587.6 ps, met) | own script on T19 |
-| skew | 100 ps | not met on T19: 186.4 ps on `clk` over all levels, `clk_reg` 124.7 ps to a lockup latch, on extracted wires at SS (T15: 158.9 and 68.4 ps) | own script on T19 |
-| port registers against the mean clock arrival | within 50 ps (sign-off clocks check) | met on T16, T17 and T19 (T15: 67.3 ps on 4 of 317 port registers) | S33, S34, S36 |
-| ECO revision sign-off | SIGNOFF PASS | not met on E5 (T17 with the egress moved): setup -37.6 ps on the base's 4 endpoints, hold -1.2 ps at FF on 3 egress scan paths, clock pin slew 107.3 ps at TT (the base's tree); frozen, electrical, parasitics, corners, exceptions, constrained and sdc pass; routing, drc and lvs not run. E6 (on T19) not judged; on the flow's extraction it misses hold by 4.0 ps at FF on egress scan paths | S35, E5 at 19e827a; E6 at 01861a5 |
-| ECO cells added, resized or moved | at most 1,500 | 612 (116 added, 439 resized, 57 moved) on E5, from S35's frozen figures by `make check-eco-cells` (E3 on T15: 405); E6: 634 (151, 427, 56) by the ECO stage's own log | E5, S35; E6 |
-| ECO port budgets, `func` | `egr_*` 550 ps, `ing_*` 500 ps, no negative slack | E5: egress in +23.2 ps, out +39.0 ps; ingress in +12.0 ps, out +141.4 ps; hold on both +3.1 ps or more. E6: egress in +30.3, out +21.2 ps; ingress in +35.8, out +156.1 ps; hold +2.9 ps or more; at SS and FF on the flow's extraction | E5, E6 |
+| top setup, routed | no negative slack | met on T23: +4.0 ps at SS in `func` (`u_table_engine.tcpl_tag[1]` to `u_regs.tbl_data[63]`) at sign-off; the final stage's two-corner session read -33.0 ps on that path | S44, T23 at dad4cc1 |
+| top hold, routed | no negative slack | not met on T23: -16.5 ps at FF in both modes on 12 endpoints (`u_repl/tbl_rsp_data[6]` to `trepl_rsp_data[6]`; -1.6 ps into `bank_idle_q[1]` and on egress registers) | S44, T23 |
+| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met on T23: 660.4 ps on `clk` at `u_counters.ecc_corr_q[1]`; `clk_reg` 575.9 ps; on extracted wires at SS | own script on T23 (S44's netlist) |
+| skew | 100 ps | not met on T23: 259.5 ps on `clk` over all levels (u_bank2 from 400.9 ps, the top's registers to 660.4 ps); `clk_reg` 47.3 ps, met; on extracted wires at SS | own script on T23 |
+| port registers against the mean clock arrival | within 50 ps (sign-off clocks check) | not met on T23: 55.4 ps at SS (`u_table_engine.write_word[17]`, 2 of 301 port registers over) and 53.6 ps at FF (1 of 301) | S44, T23 |
+| ECO revision sign-off | SIGNOFF PASS | not judged in full on E7 (T23 with the egress moved): slack passes (setup +2.4 ps, hold +3.6 ps) and frozen passes; the other checks not run | S46, E7 at dad4cc1 |
+| ECO cells added, resized or moved | at most 1,500 | 608 (242 added, 291 resized, 75 moved) on E7, from S46's frozen figures by `make check-eco-cells` | S46, E7 at dad4cc1 |
+| ECO port budgets, `func` | `egr_*` 550 ps, `ing_*` 500 ps, no negative slack | E7: egress in +6.4 ps setup and +31.1 ps hold, out +24.8 and +149.6 ps; ingress in +32.7 and +7.6 ps, out +143.0 and +141.5 ps; on the flow's extraction (ECO timing session) | E7 at dad4cc1 |
 | bank outline and utilization | square, 52% | 136.08 x 136.08 um, 51.3% placed, 52.3% final | P3, R6 |
 | replication outline and utilization | 2:1, 54% | die 64.80 x 129.60 um (2.000), 53.2% placed, 53.9% final | R11 at 41cccc1 |
 | top outline | 2:1 | 669.60 x 337.02 um (1.987) | P9 |
 | channels between partitions | at most 10 um | 9.94 to 9.99 um | P9 |
 | SLVT share | at most 25% of cells | bank 16.1%, replication 8.6% (routed), top 6.1% (placed), block 13.0% | R4, R5, P9 |
-| scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,344 to 1,346 flops shift on T17's final netlist (with R10 and R11); bank 4 and replication 4 chains shift on R10 and R11 | own script on T17 |
+| scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,350 to 1,351 flops shift on T23's final netlist (with R15 and R12), `scripts/scan_shift.sh`; bank 4 and replication 4 chains shift on R10 and R11 | own script on T23 |
 | four-state reset | no control output unknown after reset | 4 reset orders, 0 unknown samples | own script, CI |
-| idle standard-cell power | at most 15% of full load | 7.32% on the final netlists of T17, R10 and R11 (T15: 7.32%) | own script on T17 |
-| flat timing across the hierarchy | no negative slack | met on T19 in both modes at SS, TT and FF: setup +8.0 ps (func, SS), hold +2.0 ps (shift, FF); T17: setup -37.6 ps, hold -6.4 ps | own script on T19 |
+| idle standard-cell power | at most 15% of full load | 7.25% on the final netlists of T23, R15 and R12 | own script on T23 |
+| flat timing across the hierarchy | no negative slack | not met on T23: hold -22.0 ps at FF and -1.7 ps at TT in both modes (`u_repl/u_table.tbl_rsp_data[6]` to `trepl_rsp_data[6]`); SS passes (func setup +4.0 ps, hold +9.1 ps) | own script on T23, R15, R12 |
 | static IR drop | 1% in a partition, 2% at the top | partitions pass their 1%; the top's sources are the chip's via points on its M7 straps (`make power-sources`) | S6, S8 |
 
 Runs are listed in `runs/runs.rst` with their commits; figures marked as
