@@ -13,6 +13,7 @@ source [file dirname [info script]]/port_timing.tcl
 source [file dirname [info script]]/../flow/scripts/route_changed.tcl
 source [file dirname [info script]]/../flow/scripts/route_patches.tcl
 source [file dirname [info script]]/../flow/scripts/hold_cells.tcl
+source [file dirname [info script]]/../flow/scripts/routed_timing.tcl
 
 set ::clock_tree_built 1
 set sdc_file $root/constraints/ebr_top_eco.sdc
@@ -33,42 +34,12 @@ set stage ../[file tail $eco_dir]/6_final
 if {[file normalize $base_dir/$stage.odb] ne "$eco_dir/6_final.odb"} {
     utl::error FLW 192 "the ECO database is not beside the base's folder: $eco_dir"
 }
-set_cut_resistance
-extract_apart $stage $eco_dir/hold_before.spef
-read_parasitics $eco_dir/hold_before.spef
-read_constraints
-set_propagated_clock [all_clocks]
+time_routed $stage $eco_dir/hold_before.spef
 
 # scan_en is left free, so that shift and capture paths are both timed
 report_ports "before the hold repair, scan_en free"
-set margins {}
-foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                  -slack_max $hold_margin] {
-    dict set margins [get_full_name [get_property $path endpoint]] $hold_margin
-}
-utl::report "hold: [dict size $margins] endpoints under $hold_margin ps"
-
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
-global_route -start_incremental
-set kept [insert_hold_cells $margins $setup_margin eco_hold]
-report_ports "after the hold repair, before routing, scan_en free"
-set changed [place_changed $before]
-utl::report "eco hold: [llength $changed] cells added"
-if {[llength $changed]} {
-    route_touched [touched_nets $changed] $eco_dir/hold_route
-} else {
-    global_route -end_incremental
-    set out [open $eco_dir/hold_route_drc.rpt w]
-    close $out
-}
+set kept [repair_routed_hold $hold_margin $setup_margin eco_hold $eco_dir/hold_route]
+report_ports "after the hold repair and its route (new nets not extracted), scan_en free"
 
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

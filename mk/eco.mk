@@ -3,7 +3,7 @@
 # base from the frozen RTL and scripts, and the ECO revision from that.
 eco_dir := $(FLOW_BUILD)/ebr_top_eco
 eco_inputs := eco/ebr_top_eco.tcl eco/ebr_top_eco_clean.tcl eco/ebr_top_eco_hold.tcl eco/ebr_top_eco_timing.tcl eco/port_timing.tcl \
-	flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl flow/scripts/hold_cells.tcl flow/scripts/extract_spef.tcl \
+	flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl flow/scripts/hold_cells.tcl flow/scripts/routed_timing.tcl flow/scripts/extract_spef.tcl \
 	constraints/ebr_top_eco.sdc constraints/ebr_top.sdc \
 	flow/ebr_top/settings.tcl flow/scripts/load.tcl flow/scripts/top_load.tcl $(final_partition_views)
 # The detailed route repeats exactly only at one thread count, pinned here;

@@ -129,9 +129,23 @@ $(top_dir)/5_10_check_clean.odb: export CLEAN_STAGE = 5_10_check_clean
 $(eval $(call top_route_stage,5_11_check_clean_second,$(top_dir)/5_10_check_clean.odb,flow/scripts/top_check_clean.tcl,slow,flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl))
 $(top_dir)/5_11_check_clean_second.odb: export CLEAN_FROM = 5_10_check_clean
 $(top_dir)/5_11_check_clean_second.odb: export CLEAN_STAGE = 5_11_check_clean_second
-$(eval $(call top_route_stage,6_final,$(top_dir)/5_11_check_clean_second.odb,flow/scripts/final.tcl,$(final_corners)))
+# The port registers' clock pins furthest from their mean arrival move to
+# a nearby leaf of the same clock branch (T23, S44: two of 301 registers at
+# 55.4 ps at SS and 53.6 ps at FF, against 50 ps). Hold is then repaired
+# on the routed wires, after the whole-die check and its clean-ups, which
+# had left 12 endpoints at up to -16.5 ps at FF (S44), and that route's
+# markers are routed again.
+$(eval $(call top_route_stage,5_12_skew,$(top_dir)/5_11_check_clean_second.odb,flow/scripts/top_port_skew.tcl,slow fast,flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl flow/scripts/routed_timing.tcl flow/scripts/extract_spef.tcl))
+$(eval $(call top_route_stage,5_13_skew_clean,$(top_dir)/5_12_skew.odb,flow/scripts/top_check_clean.tcl,slow,flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl))
+$(top_dir)/5_13_skew_clean.odb: export CLEAN_FROM = 5_12_skew
+$(top_dir)/5_13_skew_clean.odb: export CLEAN_STAGE = 5_13_skew_clean
+$(eval $(call top_route_stage,5_14_hold,$(top_dir)/5_13_skew_clean.odb,flow/scripts/top_hold.tcl,slow fast,flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl flow/scripts/hold_cells.tcl flow/scripts/routed_timing.tcl flow/scripts/extract_spef.tcl))
+$(eval $(call top_route_stage,5_15_hold_clean,$(top_dir)/5_14_hold.odb,flow/scripts/top_check_clean.tcl,slow,flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl))
+$(top_dir)/5_15_hold_clean.odb: export CLEAN_FROM = 5_14_hold
+$(top_dir)/5_15_hold_clean.odb: export CLEAN_STAGE = 5_15_hold_clean
+$(eval $(call top_route_stage,6_final,$(top_dir)/5_15_hold_clean.odb,flow/scripts/final.tcl,$(final_corners)))
 
-$(top_dir)/6_final.odb: export FINAL_FROM = 5_11_check_clean_second
+$(top_dir)/6_final.odb: export FINAL_FROM = 5_15_hold_clean
 
 $(top_dir)/6_final.def $(top_dir)/6_final.v: $(top_dir)/6_final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
@@ -159,7 +173,7 @@ top-synth: $(top_dir)/1_synth.v
 top-floorplan: $(top_dir)/2_grid.odb
 top-place: $(top_dir)/3_placed.odb $(top_dir)/3_placed_timing.rpt $(top_dir)/top_place.png
 top-cts: $(top_dir)/4_cts.odb
-top-route: $(top_dir)/5_11_check_clean_second.odb
+top-route: $(top_dir)/5_15_hold_clean.odb
 top-final: $(top_dir)/6_final.gds
 
 # chip via points on the top's M7 straps, the power sources of its drop

@@ -85,3 +85,44 @@ proc insert_hold_cells {margins setup_margin prefix {delay_cells {BUFx2 HB1xp67 
     utl::report "hold: $count delay cells tried, $kept kept"
     return $kept
 }
+
+# hold repair on a routed database
+# The session times the routed wires from a SPEF that was read before this
+# call (extracted in a session of its own, so that the wires keep their
+# patches), with the scan enable free. Every endpoint under the margin
+# gets a delay cell; the other cells are locked meanwhile, and the changed
+# nets, with the nets in extra_nets (a dict of name to net), are routed
+# again, their markers written to <report_prefix>_drc.rpt. Returns the
+# number of delay cells kept.
+proc repair_routed_hold {hold_margin setup_margin prefix report_prefix {extra_nets {}}} {
+    global signal_top_layer
+    set block [ord::get_db_block]
+    set margins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max $hold_margin] {
+        dict set margins [get_full_name [get_property $path endpoint]] $hold_margin
+    }
+    utl::report "hold: [dict size $margins] endpoints under $hold_margin ps"
+
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
+    global_route -start_incremental
+    set kept [insert_hold_cells $margins $setup_margin $prefix]
+    set changed [place_changed $before]
+    utl::report "hold: [llength $changed] cells added"
+    if {[llength $changed] || [dict size $extra_nets]} {
+        route_touched [touched_nets $changed [dict values $extra_nets]] $report_prefix
+    } else {
+        global_route -end_incremental
+        set out [open ${report_prefix}_drc.rpt w]
+        close $out
+    }
+    return $kept
+}
