@@ -15,7 +15,8 @@ proc hold_pin_slack {name kind} {
 }
 
 # margins: a dict of endpoint pin name to its hold margin in ps
-# Returns the number of delay cells kept.
+# Returns the number of delay cells kept. The nets joined again where a
+# cell was tried and removed are appended to ::hold_cells_rejoined.
 proc insert_hold_cells {margins setup_margin prefix {delay_cells {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}} {flavour R}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -71,6 +72,11 @@ proc insert_hold_cells {margins setup_margin prefix {delay_cells {BUFx2 HB1xp67 
             }
             if {$chosen eq {}} {
                 remove_buffers $buffer
+                # The removal joins the two nets again under one of their
+                # names, which may be the new net that has no wires: E8's
+                # hold session removed 9 of 22 cells and stopped with an
+                # unrouted net (FLW-153). The joined net is routed again.
+                lappend ::hold_cells_rejoined [[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet]
                 utl::report [format "hold: %s (%d pins, hold %.1f ps) left, no delay cell helps within setup's margin" \
                     $net_name [llength $loads] $hold_before]
                 continue
@@ -114,11 +120,12 @@ proc repair_routed_hold {hold_margin setup_margin prefix report_prefix {extra_ne
     }
     set_routing_layers -signal M2-$signal_top_layer -clock M4-$signal_top_layer
     global_route -start_incremental
+    set ::hold_cells_rejoined {}
     set kept [insert_hold_cells $margins $setup_margin $prefix]
     set changed [place_changed $before]
-    utl::report "hold: [llength $changed] cells added"
-    if {[llength $changed] || [dict size $extra_nets]} {
-        route_touched [touched_nets $changed [dict values $extra_nets]] $report_prefix
+    utl::report "hold: [llength $changed] cells added, [llength $::hold_cells_rejoined] nets joined again"
+    if {[llength $changed] || [dict size $extra_nets] || [llength $::hold_cells_rejoined]} {
+        route_touched [touched_nets $changed [concat [dict values $extra_nets] $::hold_cells_rejoined]] $report_prefix
     } else {
         global_route -end_incremental
         set out [open ${report_prefix}_drc.rpt w]
