@@ -171,6 +171,11 @@ T23  ebr_top     dad4cc1     check clean  n/a     n/a    n/a    n/a       23   s
 T23  ebr_top     dad4cc1     2nd check c  n/a     n/a    n/a    n/a       0    see record    n/a
 T23  ebr_top     dad4cc1     final        -33.0   -0.3   -16.5  n/a       n/a  see record    n/a
 E7   ebr_top     dad4cc1     eco final    -33.0   n/a    -15.1  n/a       0    see record    n/a
+T24  ebr_top     acd2f40     port skew    n/a     n/a    n/a    n/a       0    see record    n/a
+T24  ebr_top     acd2f40     hold         n/a     n/a    -32.6  n/a       14   see record    n/a
+T24  ebr_top     acd2f40     hold clean   n/a     n/a    n/a    n/a       0    see record    n/a
+T24  ebr_top     acd2f40     final        -34.5   -0.3   -15.1  n/a       n/a  see record    n/a
+E8   ebr_top     see record  eco final    -34.5   n/a    -15.1  n/a       0    see record    n/a
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -416,6 +421,24 @@ S46  ebr_top     FAIL (pending row only)       ECO revision E7 on T23, ``--only
                                                slack,frozen -j 4`` (2,453 s): setup +2.4
                                                ps, hold +3.6 ps; frozen passes (608 of
                                                1,500 cells); the ECO slack row removed
+S47  ebr_repl    PASS, 29 checks               R12 again on the current RTL (3 jobs, about
+                                               900 s): setup +175.9 ps, hold +4.8 ps; the
+                                               top's levels check had found S39's report
+                                               older than two RTL files
+S48  ebr_top     FAIL (slack on its pending    T24 at acd2f40, ``--only timing -j 4``
+                 row only), open (clocks)      (3,904 s): setup +2.5 ps (SS), hold +6.9 ps
+                                               (FF, ``u_repl/tbl_rsp_data[16]``); port
+                                               skew 69.9 ps (SS) and 54.1 ps (TT), clock
+                                               pin slew 82.7 ps at TT on the moved
+                                               ``req_data[304]``; sdc, electrical,
+                                               parasitics, corners, exceptions and
+                                               constrained pass
+S49  ebr_top     PARTIAL, open (routing)       T24, ``--only routing,antenna -j 4`` (4,572
+                                               s): 296 corner spacing violations (M2 100,
+                                               M3 195, M4 1), no open or short; antenna
+                                               not applicable
+S50  ebr_top     see ``top_route_t24.rst``     ECO revision E8 on T24, ``--only
+                                               slack,frozen -j 4``
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs
@@ -529,3 +552,7 @@ Records
 - ``egress_and_inject.rst``: the reorder stage's egress select and the
   latency run, the injection kept by later writes, and the layouts on the
   current RTL (R12, R13, S39, S40, T22).
+- ``top_route_t24.rst``: the port skew and hold stages on T23's routed
+  database (T24), its timing and routing sign-off (S48, S49), the
+  replication partition's run on the current RTL (S47), own checks on
+  T24, and the ECO revision on it (E8, S50).

@@ -12,8 +12,8 @@ four copies of `ebr_bank` and one `ebr_repl`, 22 SRAMs in all.
 
 ![routed top level](doc/images/ebr_top_route.png)
 
-The picture is the routed top level of run T23 in `runs/runs.rst` (RTL of
-29ede1c, flow of dad4cc1) on the bank of R15 and the replication partition
+The picture is the routed top level of run T24 in `runs/runs.rst` (RTL of
+29ede1c, flow of acd2f40) on the bank of R15 and the replication partition
 of R12: the four banks as a 2 x 2 cluster with crossbar strips north of,
 between and south of its rows, the replication partition upright in the
 north-east corner, the session SRAM in the west column. The top's own
@@ -31,29 +31,34 @@ partition of R11 (hand-off H3). It is not signed off, and its RTL is older
 than the current one.
 
 The current RTL is laid out at every level. The replication partition R12
-passes `signoff run` (S39: setup +175.9 ps, hold +4.8 ps) and the bank R15
-passes (S43: setup +6.0 ps, hold +8.4 ps). The top T23 (flow of dad4cc1 on
-their final views) is routed through the repair, fix, second fix and
-whole-die check stages to no marker on the flow's router
-(`runs/top_route_t23.rst`). Its timing checks (S44) pass setup (+4.0 ps at
-SS), sdc, electrical, parasitics, corners, exceptions and constrained, and
-fail hold at FF by 16.5 ps on 12 endpoints in both modes
-(`u_repl/tbl_rsp_data[6]` to `trepl_rsp_data[6]`, partition outputs and
-egress registers) and port skew (55.4 ps at SS on 2 of 301 port
-registers, against 50 ps). The register ports and `irq`, timed against
-`clk_reg_out` at the `reg_clk` pin with the limits' `against = "pin"`,
-meet 900 ps: setup +14.2 ps at SS (`s_axil_arready`) and hold +228.1 ps at
-FF. Placement, macros and grid pass (S45). Not run on T23: routing,
-antenna, drc, lvs, power, ir, the logic checks, levels, goals and record,
-and the hand-off views. Scan shift (16 chains of 1,350 to 1,351 flops) and
-idle power (7.25% of full load) pass on T23, R15 and R12 (own scripts).
+passes `signoff run` (S47, on the current RTL: setup +175.9 ps, hold +4.8
+ps) and the bank R15 passes (S43: setup +6.0 ps, hold +8.4 ps). The top
+T24 is T23 (flow of dad4cc1 on their final views, routed through the
+repair, fix, second fix and whole-die check stages) continued by a port
+skew stage and a hold stage on the routed database, each with a clean-up
+of its markers (flow of acd2f40, `runs/top_route_t24.rst`). Its timing
+checks (S48) pass slack in every mode and corner (setup +2.5 ps at SS,
+hold +6.9 ps at FF), sdc, electrical, parasitics, corners, exceptions and
+constrained, and fail clocks: port skew 69.9 ps at SS (3 of 301 port
+registers, against 50 ps) and one clock pin at 82.7 ps of slew at TT
+(against 60 ps), both from the port skew stage's move of
+`u_req_xbar.req_data[304]` onto a delay cell's net (on T23 port skew was
+55.4 ps and no pin missed the slew limit). The register ports and `irq`,
+timed against `clk_reg_out` at the `reg_clk` pin with the limits'
+`against = "pin"`, met 900 ps on T23 (S44: setup +14.2 ps at SS, hold
++228.1 ps at FF). Routing (S49) finds 296 corner spacing violations on M2
+to M4, no open and no short. Placement, macros and grid passed on T23
+(S45). Not run on T24: drc, lvs, power, ir, the logic checks, goals and
+record, and the hand-off views. Flat timing passes on T24 in every mode
+and corner; the clock tree misses its insertion and skew targets; scan
+shift (16 chains of 1,350 to 1,351 flops) and idle power (7.25% of full
+load) pass (own scripts).
 
-The ECO revision E7 is `make eco` at dad4cc1 on T23 (ECO stage, clean-up,
-hold session and its clean-up; 157 cells added, 291 resized and 75 moved
-by the ECO stage and 85 delay cells by the hold session, from their
-logs). Its sign-off with `--only slack,frozen` (S46) passes both: setup
-+2.4 ps and hold +3.6 ps in every mode and corner, and the frozen
-placement, logic, tree and outline. Its other checks were not run.
+The ECO revision E8 is `make eco` on T24 with the routed hold repair of
+18db480 (ECO stage, clean-up, hold session and its clean-up). Its
+sign-off was started with `--only slack,frozen` (S50); see
+`runs/top_route_t24.rst`. E7, the same ECO on T23, passed slack (setup
++2.4 ps, hold +3.6 ps) and frozen (S46: 608 of 1,500 cells).
 
 The top's routed stages (`runs/top_fix_second.rst`,
 `runs/top_route_check.rst`): after the detailed route, a repair stage, a
@@ -64,13 +69,14 @@ clock pins over the clock slew limit a buffer of their own, and repairs
 hold with a 12 ps margin on paths from partition outputs. A rule check of
 the whole die with the router's own check and two clean-ups of its markers
 follow, holding every other net with its patches and leaving clock nets as
-they are. The base has no hold repair after the whole-die clean-ups, whose
-routes are where T23's hold misses stand. The partitions route their
+they are. Port registers far from the mean clock arrival then move their
+clock pin to a nearby net of the same branch, and hold is repaired on the
+routed wires last. The partitions route their
 signals on M2 to M5 and leave M6 to their supply straps, so the top routes
 over them on M6 and M7.
 
 `signoff run --release` was not tried, since items are open. `make
-signoff` has not yet run end to end from a clean checkout: T23 was built
+signoff` has not yet run end to end from a clean checkout: T24 was built
 stage by stage by `make top-final` and `make eco` at the commits named in
 `runs/runs.rst`, in a build outside the checkout, and the hand-off views
 of release 1.0 by `make handoff-base` and `make handoff-eco` on T17 and E5.
@@ -84,28 +90,28 @@ Every known miss is listed in `signoff/pending`.
 | unicast latency without bank conflicts | at most 16 cycles | 15 in the workload; every covered unicast of every run by 16, judged by the bench's latency check | B3 at ede02f0 |
 | coverage of lines and branches | 90% | top 99.8% and 99.6%, bank 99.3% and 98.5%, replication 100% | d9648e2 |
 | mutants caught, all and control | 85% and 70% | bank 30/30 and 20/20, replication 28/30 and 19/20, top 28/30 and 19/20 (26/30 and 19/20 by the main bench alone) | M12, M14, M13 |
-| `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.9 ps, hold +4.8 ps, 29 checks (R11: the same figures) | S39, R12 at b2433f0 |
+| `ebr_repl` sign-off | SIGNOFF PASS | PASS, setup +175.9 ps, hold +4.8 ps, 29 checks, on the current RTL (S39 on R12 and R11 on earlier RTL: the same figures) | S47, R12 at b2433f0 |
 | `ebr_bank` sign-off | SIGNOFF PASS | PASS, setup +6.0 ps at SS, hold +8.4 ps at FF, 29 checks (R13 on b2433f0 missed setup by 34.9 ps; R14 on 29ede1c missed the slew limit on 8 pins at FF) | S43, R15 at dad4cc1 |
-| `ebr_top` sign-off | SIGNOFF PASS | not met on T23: the timing checks fail hold (-16.5 ps at FF, 12 endpoints, both modes) and port skew (55.4 ps); sdc, electrical, parasitics, corners, exceptions and constrained pass; placement, macros and grid pass (S45); the routing, antenna, drc, lvs, power, ir, logic, levels, goals and record checks not run on T23 | S44, T23 at dad4cc1 |
+| `ebr_top` sign-off | SIGNOFF PASS | not met on T24: clocks fails (port skew 69.9 ps, one clock pin at 82.7 ps of slew) and routing (296 corner spacing violations); slack, sdc, electrical, parasitics, corners, exceptions and constrained pass; placement, macros and grid passed on T23 (S45); the drc, lvs, power, ir, logic, goals and record checks not run on T24 | S48, S49, T24 at acd2f40 |
 | AXI4-Lite and `irq` budgets against `reg_clk` at its pin | 900 ps in and out | met on T23 at sign-off: setup +14.2 ps at SS (`s_axil_arready`), register inputs within the `clk_reg` group's +4.0 ps, output hold +228.1 ps at FF (`s_axil_rdata[28]`) | S44, T23 at dad4cc1 |
 | top global route overflow | none | T14, T15 and T16: 0 gcell edges (T13: 8,237, every one on M7 over the banks, where the global router had copied the partitions' M6 strap obstructions) | T16, G3 at efa48ce |
-| top setup, routed | no negative slack | met on T23: +4.0 ps at SS in `func` (`u_table_engine.tcpl_tag[1]` to `u_regs.tbl_data[63]`) at sign-off; the final stage's two-corner session read -33.0 ps on that path | S44, T23 at dad4cc1 |
-| top hold, routed | no negative slack | not met on T23: -16.5 ps at FF in both modes on 12 endpoints (`u_repl/tbl_rsp_data[6]` to `trepl_rsp_data[6]`; -1.6 ps into `bank_idle_q[1]` and on egress registers) | S44, T23 |
-| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met on T23: 660.4 ps on `clk` at `u_counters.ecc_corr_q[1]`; `clk_reg` 575.9 ps; on extracted wires at SS | own script on T23 (S44's netlist) |
-| skew | 100 ps | not met on T23: 259.5 ps on `clk` over all levels (u_bank2 from 400.9 ps, the top's registers to 660.4 ps); `clk_reg` 47.3 ps, met; on extracted wires at SS | own script on T23 |
-| port registers against the mean clock arrival | within 50 ps (sign-off clocks check) | not met on T23: 55.4 ps at SS (`u_table_engine.write_word[17]`, 2 of 301 port registers over) and 53.6 ps at FF (1 of 301) | S44, T23 |
-| ECO revision sign-off | SIGNOFF PASS | not judged in full on E7 (T23 with the egress moved): slack passes (setup +2.4 ps, hold +3.6 ps) and frozen passes; the other checks not run | S46, E7 at dad4cc1 |
-| ECO cells added, resized or moved | at most 1,500 | 608 (242 added, 291 resized, 75 moved) on E7, from S46's frozen figures by `make check-eco-cells` | S46, E7 at dad4cc1 |
+| top setup, routed | no negative slack | met on T24: +2.5 ps at SS in `func` (`u_table_engine.tcpl_tag[1]` to `u_regs.tbl_data[63]`) at sign-off; the final stage's three-corner session read -34.5 ps on `clk_reg` | S48, T24 at acd2f40 |
+| top hold, routed | no negative slack | met on T24: +6.9 ps at FF in both modes (`u_repl/tbl_rsp_data[16]` to `trepl_rsp_data[16]`); T23 missed by 16.5 ps | S48, T24 at acd2f40 |
+| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met on T24: 661.9 ps on `clk` at `u_counters.ecc_corr_q[1]`; `clk_reg` 575.9 ps; on extracted wires at SS | own script on T24 (S48's netlist) |
+| skew | 100 ps | not met on T24: 260.9 ps on `clk` over all levels (from `u_bank2` to the top's `u_counters.ecc_corr_q[1]`); `clk_reg` 47.3 ps, met; on extracted wires at SS | own script on T24 |
+| port registers against the mean clock arrival | within 50 ps (sign-off clocks check) | not met on T24: 69.9 ps at SS and 54.1 ps at TT (`u_req_xbar.req_data[329]`, 3 of 301 port registers over), FF 44.7 ps; T23: 55.4 ps at SS | S48, T24 |
+| ECO revision sign-off | SIGNOFF PASS | not judged in full: E7 (on T23) passed slack (setup +2.4 ps, hold +3.6 ps) and frozen; E8 (on T24) see `runs/top_route_t24.rst` | S46, S50 |
+| ECO cells added, resized or moved | at most 1,500 | 608 (242 added, 291 resized, 75 moved) on E7, from S46's frozen figures by `make check-eco-cells`; not read on E8 | S46, E7 at dad4cc1 |
 | ECO port budgets, `func` | `egr_*` 550 ps, `ing_*` 500 ps, no negative slack | E7: egress in +6.4 ps setup and +31.1 ps hold, out +24.8 and +149.6 ps; ingress in +32.7 and +7.6 ps, out +143.0 and +141.5 ps; on the flow's extraction (ECO timing session) | E7 at dad4cc1 |
 | bank outline and utilization | square, 52% | 136.08 x 136.08 um, 51.3% placed, 52.3% final | P3, R6 |
 | replication outline and utilization | 2:1, 54% | die 64.80 x 129.60 um (2.000), 53.2% placed, 53.9% final | R11 at 41cccc1 |
 | top outline | 2:1 | 669.60 x 337.02 um (1.987) | P9 |
 | channels between partitions | at most 10 um | 9.94 to 9.99 um | P9 |
 | SLVT share | at most 25% of cells | bank 16.1%, replication 8.6% (routed), top 6.1% (placed), block 13.0% | R4, R5, P9 |
-| scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,350 to 1,351 flops shift on T23's final netlist (with R15 and R12), `scripts/scan_shift.sh`; bank 4 and replication 4 chains shift on R10 and R11 | own script on T23 |
+| scan chains | 16 of at most 1,400 flops at the top | 16 chains of 1,350 to 1,351 flops shift on T24's final netlist (with R15 and R12), `scripts/scan_shift.sh`; bank 4 and replication 4 chains shift on R10 and R11 | own script on T24 |
 | four-state reset | no control output unknown after reset | 4 reset orders, 0 unknown samples | own script, CI |
-| idle standard-cell power | at most 15% of full load | 7.25% on the final netlists of T23, R15 and R12 | own script on T23 |
-| flat timing across the hierarchy | no negative slack | not met on T23: hold -22.0 ps at FF and -1.7 ps at TT in both modes (`u_repl/u_table.tbl_rsp_data[6]` to `trepl_rsp_data[6]`); SS passes (func setup +4.0 ps, hold +9.1 ps) | own script on T23, R15, R12 |
+| idle standard-cell power | at most 15% of full load | 7.25% on the final netlists of T24, R15 and R12 | own script on T24 |
+| flat timing across the hierarchy | no negative slack | met on T24 in both modes at SS, TT and FF (func setup +2.5 ps at SS, hold +1.6 ps at FF) | own script on T24, R15, R12 |
 | static IR drop | 1% in a partition, 2% at the top | partitions pass their 1%; the top's sources are the chip's via points on its M7 straps (`make power-sources`) | S6, S8 |
 
 Runs are listed in `runs/runs.rst` with their commits; figures marked as
