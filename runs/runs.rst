@@ -437,8 +437,11 @@ S49  ebr_top     PARTIAL, open (routing)       T24, ``--only routing,antenna -j 
                                                s): 296 corner spacing violations (M2 100,
                                                M3 195, M4 1), no open or short; antenna
                                                not applicable
-S50  ebr_top     see ``top_route_t24.rst``     ECO revision E8 on T24, ``--only
-                                               slack,frozen -j 4``
+S50  ebr_top     FAIL (slack)                  ECO revision E8 on T24, ``--only
+                                               slack,frozen -j 4`` (2,675 s): frozen
+                                               passes; setup -1.0 ps (SS, ``egr_ready``
+                                               to ``spare_data[28]``), hold -0.03 ps (FF,
+                                               one egress register)
 ===  ==========  ============================  =================================================
 
 Bench and mutant runs

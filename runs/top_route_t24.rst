@@ -137,3 +137,9 @@ T24's hold stage kept every cell it tried, so the mended procedure does
 not change what it builds; the base stages were not run again after the
 change, and ``make`` will run ``5_14_hold`` and the stages after it once
 more on this build, since their input changed.
+
+S50, ``signoff run signoff/ebr_top_eco.toml --only slack,frozen -j 4``
+(2,675 s): frozen passes; slack fails on two endpoints: setup -1.0 ps at
+SS in ``func`` (``egr_ready`` to ``u_egress.spare_data[28]``) and hold
+-0.03 ps at FF in both modes (``u_reorder.vlan[25][2]`` to
+``u_egress.spare_data[45]``), listed in ``signoff/pending``.

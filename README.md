@@ -56,8 +56,9 @@ load) pass (own scripts).
 
 The ECO revision E8 is `make eco` on T24 with the routed hold repair of
 18db480 (ECO stage, clean-up, hold session and its clean-up). Its
-sign-off was started with `--only slack,frozen` (S50); see
-`runs/top_route_t24.rst`. E7, the same ECO on T23, passed slack (setup
+sign-off with `--only slack,frozen` (S50) passes frozen and misses slack
+by 1.0 ps of setup at SS (`egr_ready` to `u_egress.spare_data[28]`) and
+0.03 ps of hold at FF (one egress register). E7, the same ECO on T23, passed slack (setup
 +2.4 ps, hold +3.6 ps) and frozen (S46: 608 of 1,500 cells).
 
 The top's routed stages (`runs/top_fix_second.rst`,
@@ -100,7 +101,7 @@ Every known miss is listed in `signoff/pending`.
 | insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met on T24: 661.9 ps on `clk` at `u_counters.ecc_corr_q[1]`; `clk_reg` 575.9 ps; on extracted wires at SS | own script on T24 (S48's netlist) |
 | skew | 100 ps | not met on T24: 260.9 ps on `clk` over all levels (from `u_bank2` to the top's `u_counters.ecc_corr_q[1]`); `clk_reg` 47.3 ps, met; on extracted wires at SS | own script on T24 |
 | port registers against the mean clock arrival | within 50 ps (sign-off clocks check) | not met on T24: 69.9 ps at SS and 54.1 ps at TT (`u_req_xbar.req_data[329]`, 3 of 301 port registers over), FF 44.7 ps; T23: 55.4 ps at SS | S48, T24 |
-| ECO revision sign-off | SIGNOFF PASS | not judged in full: E7 (on T23) passed slack (setup +2.4 ps, hold +3.6 ps) and frozen; E8 (on T24) see `runs/top_route_t24.rst` | S46, S50 |
+| ECO revision sign-off | SIGNOFF PASS | not judged in full: E7 (on T23) passed slack (setup +2.4 ps, hold +3.6 ps) and frozen; E8 (on T24) fails slack by 1.0 ps of setup and 0.03 ps of hold, frozen passes | S46, S50 |
 | ECO cells added, resized or moved | at most 1,500 | 608 (242 added, 291 resized, 75 moved) on E7, from S46's frozen figures by `make check-eco-cells`; not read on E8 | S46, E7 at dad4cc1 |
 | ECO port budgets, `func` | `egr_*` 550 ps, `ing_*` 500 ps, no negative slack | E7: egress in +6.4 ps setup and +31.1 ps hold, out +24.8 and +149.6 ps; ingress in +32.7 and +7.6 ps, out +143.0 and +141.5 ps; on the flow's extraction (ECO timing session) | E7 at dad4cc1 |
 | bank outline and utilization | square, 52% | 136.08 x 136.08 um, 51.3% placed, 52.3% final | P3, R6 |
