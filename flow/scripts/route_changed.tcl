@@ -45,8 +45,12 @@ proc hold_wires {touched} {
                     odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
                         [expr {[$shape yMin] - [$box yMin]}] NONE
                 } else {
+                    # The router reads a special box of shape type NONE as a
+                    # segment and extends both its ends by half the width
+                    # again, so it missed corner spacing against held line
+                    # ends within 9 nm. A stripe is read at its own size.
                     odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax] NONE
+                        [$shape xMax] [$shape yMax] STRIPE
                 }
             }
         }

@@ -81,7 +81,7 @@ proc hold_wires {touched} {
             if {$layer eq "NULL"} {
                 utl::error FLW 184 "patch layer $name of [$net getName] is not in the technology"
             }
-            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
             incr copied
         }
     }
