@@ -183,6 +183,16 @@ that it is lent as fixed shapes, since the wire path iterator that copies
 them passes over patches, and its own markers miss a new wire that comes
 too close to one.
 
+Every held wire is lent as a special box of shape type ``STRIPE``. The
+router reads a box of type ``NONE`` as a segment and extends both its
+ends by half the wire's width, so that on M2 and M3 it saw each held line
+end 9 nm too long. A routed line end up to 9 nm beyond a held one then
+looked like a parallel run, and the router left corner spacing
+violations that the whole-die check, which holds nothing, reports (a probe with the
+router's checker on two M2 wires one track apart: markers from 9 to 28 nm
+of offset with the held box of type ``NONE``, from 0 to 19 nm with two
+routed wires and with a ``STRIPE``).
+
 Three more stages therefore follow. ``5_9_check``
 (``flow/scripts/top_route_check.tcl``) runs the detailed router's checker,
 ``drt::check_drc``, on every wire of the die and writes its markers as a
@@ -198,6 +208,26 @@ arrival (run T20: setup -3.2 ps and hold -4.9 ps at SS after its clock
 nets were routed again), and a marker of clock nets alone stays. Where a
 marker is a short on a cell's pins, every signal net on that cell's pins
 is routed again.
+
+Two stages then work on the checked route. The port skew stage
+(``5_12_skew``, ``flow/scripts/top_port_skew.tcl``) times the extracted
+route at SS and FF and finds the port registers (on paths to or from a top
+port other than the resets) more than 40 ps from ``clk``'s mean arrival.
+Each moves its clock pin to another net of the same clock branch whose
+loads lie within 30 ps of the mean, nets driven by buffers first and
+nearest first, nets driven by delay cells or inverters only within
+10 um. A moved pin loads the new net's driver, which a weak delay cell
+passes on to every register below it, so each round of moves is routed,
+extracted apart and timed again. A move is undone, and its register tries
+its next net in the next round, where the register stays over 40 ps,
+another port register below either net ends over 40 ps and later than
+before, or a clock pin's slew rises over 65 ps. Three rounds are made at
+most. The hold stage (``5_14_hold``, ``flow/scripts/top_hold.tcl``) then
+repairs hold on the extracted route with an 8 ps margin, as the fix stages
+do, since every route after the second fix moves wires. Each of the two
+is followed by a clean-up of its route's markers (``5_13_skew_clean``,
+``5_15_hold_clean``), and a second whole-die check (``5_16_final_check``)
+with its clean-up (``5_17_final_clean``) closes the routed stages.
 
 ECO revision of the top
 -----------------------

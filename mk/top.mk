@@ -143,9 +143,17 @@ $(eval $(call top_route_stage,5_14_hold,$(top_dir)/5_13_skew_clean.odb,flow/scri
 $(eval $(call top_route_stage,5_15_hold_clean,$(top_dir)/5_14_hold.odb,flow/scripts/top_check_clean.tcl,slow,flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl))
 $(top_dir)/5_15_hold_clean.odb: export CLEAN_FROM = 5_14_hold
 $(top_dir)/5_15_hold_clean.odb: export CLEAN_STAGE = 5_15_hold_clean
-$(eval $(call top_route_stage,6_final,$(top_dir)/5_15_hold_clean.odb,flow/scripts/final.tcl,$(final_corners)))
+# The routes since the whole-die check are checked on the whole die once
+# more, and the nets on its markers routed again.
+$(eval $(call top_route_stage,5_16_final_check,$(top_dir)/5_15_hold_clean.odb,flow/scripts/top_route_check.tcl,slow))
+$(top_dir)/5_16_final_check.odb: export CHECK_FROM = 5_15_hold_clean
+$(top_dir)/5_16_final_check.odb: export CHECK_STAGE = 5_16_final_check
+$(eval $(call top_route_stage,5_17_final_clean,$(top_dir)/5_16_final_check.odb,flow/scripts/top_check_clean.tcl,slow,flow/scripts/route_changed.tcl flow/scripts/route_patches.tcl))
+$(top_dir)/5_17_final_clean.odb: export CLEAN_FROM = 5_16_final_check
+$(top_dir)/5_17_final_clean.odb: export CLEAN_STAGE = 5_17_final_clean
+$(eval $(call top_route_stage,6_final,$(top_dir)/5_17_final_clean.odb,flow/scripts/final.tcl,$(final_corners)))
 
-$(top_dir)/6_final.odb: export FINAL_FROM = 5_15_hold_clean
+$(top_dir)/6_final.odb: export FINAL_FROM = 5_17_final_clean
 
 $(top_dir)/6_final.def $(top_dir)/6_final.v: $(top_dir)/6_final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
@@ -173,7 +181,7 @@ top-synth: $(top_dir)/1_synth.v
 top-floorplan: $(top_dir)/2_grid.odb
 top-place: $(top_dir)/3_placed.odb $(top_dir)/3_placed_timing.rpt $(top_dir)/top_place.png
 top-cts: $(top_dir)/4_cts.odb
-top-route: $(top_dir)/5_15_hold_clean.odb
+top-route: $(top_dir)/5_17_final_clean.odb
 top-final: $(top_dir)/6_final.gds
 
 # chip via points on the top's M7 straps, the power sources of its drop
