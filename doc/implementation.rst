@@ -37,9 +37,16 @@ after its mean, because the tree builder roots each gated tree at the
 middle of its sinks and the strip lies beside the root gate. Early leaves
 can be made later but late ones cannot be made earlier, so every leaf of
 the top, on the gated, the free and the ``clk_reg`` trees alike, is
-brought up to the 99th percentile of the top's register arrivals. Each
-early leaf buffer gets delay cells in front of it, one a pass (HB4xp67,
-HB2xp67 or HB1xp67, by what is missing). A chain of delay cells comes out
+brought up to the 97th percentile of the top's register arrivals (the
+last 2% of them arrived 30 ps after the 97th percentile on T25's tree,
+and balancing to them had delayed every register by as much). The
+tree builder leaves some registers on a branch net beside the leaf buffers
+that it drives; a delay cell ahead of that branch's buffer would delay all
+its leaves, so those registers first move onto a BUFx12f leaf buffer of
+their own, placed at their centre. Each early leaf buffer then gets delay
+cells in front of it, one a pass (HB4xp67, HB2xp67, HB1xp67 or BUFx2, by
+what is missing, so that no leaf or partition pin lands more than 20 ps
+short of its aim). A chain of delay cells comes out
 slower than its cells' sum, since each drives the next with a slow edge,
 so a leaf that ends more than 30 ps past the target gives its last delay
 cell back. The relay flops and the divider flop, which drive the gates'

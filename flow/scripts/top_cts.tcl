@@ -190,10 +190,17 @@ detailed_placement
 # The core gate's tree reaches the south strip last (about 70 ps after its
 # mean on run T13), because the tree builder roots every gated tree at the
 # middle of its sinks. Early leaves cannot be made faster, so every leaf is
-# brought up to the 99th percentile of the top's register arrivals, on the
+# brought up to the 97th percentile of the top's register arrivals, on the
 # free and the clk_reg tree too, since clk_reg is timed with clk. Delay
 # cells go in front of each early leaf buffer. A leaf that also clocks a
-# partition is left to the partition balance below.
+# partition is left to the partition balance below. On the first tree of
+# the repaired RTL the arrivals before balance were 472.9 ps at the median,
+# 547.0 at the 97th percentile, 577.2 at the 99th and 582.4 at the latest:
+# balanced to the 99th, every register arrived 30 ps later for the sake of
+# 2% of them, and the latest register (useful skew included) at 605 ps
+# against 575 ps, with TNS -7.2 ns against -5.0 ns on this stage's
+# estimate. The late 3% stay within 41 ps of the mean, inside the band
+# that useful skew may use.
 proc clock_root {net} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set inst [$driver getInst]
@@ -248,8 +255,11 @@ proc insert_delay {iterm master count} {
 }
 
 # One delay cell a pass, sized to what is missing, so that no leaf
-# overshoots by more than the smallest step.
-set delay_masters {130 HB4xp67_ASAP7_75t_L 70 HB2xp67_ASAP7_75t_L 30 HB1xp67_ASAP7_75t_L}
+# overshoots by more than the smallest step. The smallest, a BUFx2, keeps
+# the partitions' clock pins within 20 ps of their aim (with 30 ps steps
+# the bank pins of the first tree of the repaired RTL landed up to 25 ps
+# early).
+set delay_masters {130 HB4xp67_ASAP7_75t_L 70 HB2xp67_ASAP7_75t_L 30 HB1xp67_ASAP7_75t_L 20 BUFx2_ASAP7_75t_L}
 
 proc delay_by {missing} {
     foreach {step name} $::delay_masters {
@@ -259,6 +269,81 @@ proc delay_by {missing} {
     }
     return NULL
 }
+
+# registers off the branch nets
+# The tree builder leaves some registers on a branch net, beside the leaf
+# buffers that it drives. A delay cell ahead of that net's buffer would
+# delay the whole branch: on the first tree of the repaired RTL, five delay
+# cells (about 285 ps) ahead of one branch buffer put the 65 registers of
+# two of its leaves 600 to 629 ps after the root, against a target of
+# 575 ps, and the trimming below can take no delay out of a leaf that has
+# none of its own. So the registers of each such net move onto a leaf
+# buffer of their own, beside them, which the balance then delays alone.
+proc is_register {inst} {
+    return [regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]
+}
+
+# The tree builder's dummy loads, buffers whose output drives nothing,
+# are not tree buffers.
+proc drives_loads {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc split_registers {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set registers {}
+        set buffers 0
+        set blocks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                incr blocks
+            } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $iterm
+            } elseif {[regexp {^(BUF|HB|ICG)} [[$inst getMaster] getName]] && [drives_loads $inst]} {
+                incr buffers
+            }
+        }
+        if {$blocks || !$buffers || ![llength $registers]} continue
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name [regsub -all {[^A-Za-z0-9]+} [[$driver getInst] getName] _]_registers
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        utl::report "[$net getName]: [llength $registers] registers beside $buffers tree buffers moved onto $name"
+        incr split
+    }
+    return $split
+}
+
+utl::report "registers off the branch nets: [split_registers] leaf buffers added"
+detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -276,7 +361,7 @@ foreach gate $gates {
 }
 set arrivals [lsort -real [concat {*}[dict values [leaf_arrivals]]]]
 set mean_before [mean $arrivals]
-set register_target [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
+set register_target [lindex $arrivals [expr {int(0.97 * ([llength $arrivals] - 1))}]]
 utl::report [format "top registers: %d, mean clock arrival %.0f ps, balanced to %.0f ps" \
     [llength $arrivals] $mean_before $register_target]
 
@@ -289,7 +374,7 @@ foreach iterm $sram_clock_pins {
 
 # A chain of delay cells comes out slower than its cells' sum, since each
 # drives the next with a slow edge, so a leaf that passes the target by
-# more than the smallest step gives its last delay cell back.
+# more than 30 ps gives its last delay cell back.
 proc remove_delay {iterm} {
     set feeder [[$iterm getNet] getFirstOutput]
     if {$feeder eq "NULL" || ![string match *_clock_delay_* [[$feeder getInst] getName]]} {
