@@ -56,7 +56,12 @@ SRAM's clock buffer gets delay cells of its own, so that its edge keeps
 its place against the registers' mean.
 
 A partition's gate drives a single pin, through a BUFx8 beside the pin,
-since the partition's constraints assume a buffer drives its clock. Delay
+since the partition's constraints assume a buffer drives its clock. The
+tree builder gives each partition's gated clock a root buffer and a level
+below it, with one branch to the pin and one to the partition chains'
+scan lockup latches; the pin moves onto the net above those levels, so
+that the long wire's own buffers drive its BUFx8 (on T25's placement the
+north banks' pins came 39 and 21 ps earlier). Delay
 cells ahead of that buffer hold back the branch until the registers
 inside, counted with the mean latency from the pin that the routed
 partition's view gives, arrive with the mean of the top's registers. The

@@ -445,6 +445,75 @@ set partition_latency {}
 # hold back the branch until the registers inside, counted with the latency
 # that the routed partition's view gives (flow/scripts/abstract.tcl),
 # arrive with the mean of the top's registers.
+# The tree builder gives each partition's gated clock a root buffer and a
+# level below it (clkbuf_0_* and clkbuf_1_*), one branch to the pin and
+# one to the scan lockup latches of the partition's chains, which on T25's
+# first tree put u_bank0's pin at 395 ps and u_bank1's at 373 ps before any
+# delay cell, 36 and 14 ps after their aim. The pin moves onto the net
+# above those levels, so that the long wire's own buffers drive its pin
+# buffer, and a level left without a load is taken out.
+
+proc idle_buffer {inst} {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {![idle_buffer [$load getInst]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc remove_idle {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal]} {
+                remove_idle [$load getInst]
+            }
+        }
+        odb::dbNet_destroy $net
+    }
+    utl::report "[$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+}
+
+proc remove_tree_levels {pin} {
+    set old [$pin getNet]
+    set net $old
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![regexp {^clkbuf_[0-9]+_} [$buffer getName]] || ![regexp {^BUF} [[$buffer getMaster] getName]]} break
+        set net [[$buffer findITerm A] getNet]
+    }
+    if {$net eq $old} {
+        return 0
+    }
+    $pin disconnect
+    $pin connect $net
+    # the levels left without a load, from the pin's old net up
+    set removed 0
+    while {$old ne "NULL" && $old ne $net} {
+        set driver [$old getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![idle_buffer $buffer]} break
+        set above [[$buffer findITerm A] getNet]
+        remove_idle $buffer
+        incr removed
+        set old $above
+    }
+    return $removed
+}
+
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partition_masters} continue
     set master [[$inst getMaster] getName]
@@ -461,6 +530,7 @@ foreach inst [$block getInsts] {
     dict set partition_latency [$inst getName] [list $earliest $latest]
     set clock_pin [$inst findITerm clk]
     set pin_name [$inst getName]/clk
+    utl::report "$pin_name: on the net above the tree levels, [remove_tree_levels $clock_pin] levels left without a load removed"
     set pin_buffer [insert_delay $clock_pin [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] 1]
     set added 0
     while {$added < 12} {
