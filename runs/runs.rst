@@ -176,6 +176,21 @@ T24  ebr_top     acd2f40     hold         n/a     n/a    -32.6  n/a       14   s
 T24  ebr_top     acd2f40     hold clean   n/a     n/a    n/a    n/a       0    see record    n/a
 T24  ebr_top     acd2f40     final        -34.5   -0.3   -15.1  n/a       n/a  see record    n/a
 E8   ebr_top     see record  eco final    -34.5   n/a    -15.1  n/a       0    see record    n/a
+R16  ebr_repl    7b66a13     final        +175.8  0      +4.9   0         0    n/a           883
+R17  ebr_bank    7b66a13     slew eco     -5.4    n/a    +8.4   n/a       0    n/a           n/a
+R17  ebr_bank    7b66a13     final        +6.0    0      +8.4   0         0    n/a           n/a
+T25  ebr_top     7b66a13     placement    -81.6   -0.8   n/a    n/a       n/a  37,073        6,243
+C4   ebr_top     see record  clock tree   -228.5  -6.9   +10.0  n/a       n/a  see record    n/a
+C5   ebr_top     see record  clock tree   -228.4  -7.2   +7.9   n/a       n/a  see record    n/a
+C6   ebr_top     see record  clock tree   -245.7  -7.8   +7.9   n/a       n/a  see record    n/a
+C7   ebr_top     see record  clock tree   -232.0  -5.2   +9.9   n/a       n/a  see record    n/a
+C8   ebr_top     see record  clock tree   -228.5  -5.0   +9.9   n/a       n/a  see record    n/a
+C9   ebr_top     see record  clock tree   -228.5  -5.0   +9.9   n/a       n/a  see record    n/a
+T25  ebr_top     06b0cd7     clock tree   -228.6  -5.1   -20.7  n/a       n/a  41,008        6,691
+T25  ebr_top     06b0cd7     global rte   +30.4   0      -42.5  18        n/a  41,665        6,809
+C10  ebr_top     see record  clock tree   n/a     n/a    n/a    n/a       n/a  see record    n/a
+C11  ebr_top     7b1a897     clock tree   -228.6  -5.1   -20.7  n/a       n/a  see record    n/a
+T26  ebr_top     7b1a897     clock tree   -228.6  -5.1   -20.7  n/a       n/a  41,005        6,690
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and
@@ -559,3 +574,7 @@ Records
   database (T24), its timing and routing sign-off (S48, S49), the
   replication partition's run on the current RTL (S47), own checks on
   T24, and the ECO revision on it (E8, S50).
+- ``top_tree_t25.rst``: the current flow from an empty build (R16, R17,
+  T25), the cause of the top tree's late branch and the trial trees on
+  T25's placement (C4 to C11), the partitions' clock pins (T26), the held
+  wires' size in the router, and the port skew stage's rounds.

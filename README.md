@@ -28,7 +28,24 @@ run T23 and the routed bank R15 are in `doc/images/`.
 Release 1.0 is the hand-off of the routed top T17 and of its ECO revision
 E5, built with the flow of 19e827a on the bank of R10 and the replication
 partition of R11 (hand-off H3). It is not signed off, and its RTL is older
-than the current one.
+than the current one: it lacks the repair of the egress slot (since
+29ede1c a unicast or drop made ready eight or nine cycles after its entry
+was written takes the next egress slot), so in release 1.0 a unicast with
+no bank conflict can first show on `egr_valid` in cycle 17 or 18, against
+the specification's 16.
+
+The last finished layout is T24 (RTL of 29ede1c, flow of acd2f40),
+described below. The flow has changed since: held wires are lent to the
+router as stripes (314c5c4), the port skew stage times each round of
+moves on its extracted route and undoes the bad ones, a second whole-die
+check and clean-up close the routed stages (7b66a13), and the top's clock
+tree moves registers off branch nets and balances to the 97th percentile
+(06b0cd7) and moves each partition's clock pin above the tree builder's
+levels (7b1a897). T25 is that flow from an empty build up to its global
+route, and T26 continues it from T25's placement with the tree of
+7b1a897; neither has a routed database yet (`runs/top_tree_t25.rst`).
+T26's clock tree stage estimates skew 96 ps over every register and the
+latest register at 576 ps, before routing.
 
 The current RTL is laid out at every level. The replication partition R12
 passes `signoff run` (S47, on the current RTL: setup +175.9 ps, hold +4.8
@@ -61,8 +78,8 @@ by 1.0 ps of setup at SS (`egr_ready` to `u_egress.spare_data[28]`) and
 0.03 ps of hold at FF (one egress register). E7, the same ECO on T23, passed slack (setup
 +2.4 ps, hold +3.6 ps) and frozen (S46: 608 of 1,500 cells).
 
-The top's routed stages (`runs/top_fix_second.rst`,
-`runs/top_route_check.rst`): after the detailed route, a repair stage, a
+T24's routed stages, flow of acd2f40 (`runs/top_fix_second.rst`,
+`runs/top_route_check.rst`, `runs/top_route_t24.rst`): after the detailed route, a repair stage, a
 post-route fix stage and a second fix stage each extract in a session of
 their own, route their changed nets again and clean that route's markers;
 the second fix resizes and swaps thresholds only for setup, gives register
@@ -72,7 +89,13 @@ the whole die with the router's own check and two clean-ups of its markers
 follow, holding every other net with its patches and leaving clock nets as
 they are. Port registers far from the mean clock arrival then move their
 clock pin to a nearby net of the same branch, and hold is repaired on the
-routed wires last. The partitions route their
+routed wires last. The current flow (`doc/implementation.rst`) adds a
+second whole-die check and a clean-up of its markers after the hold
+stage's clean-up, lends held wires to the router as stripes, and times
+each round of the port skew stage's moves on its extracted route; its
+clock tree moves registers off branch nets onto leaf buffers of their own
+and balances the top's leaves to the 97th percentile of their arrivals; no
+finished layout has been built with it yet. The partitions route their
 signals on M2 to M5 and leave M6 to their supply straps, so the top routes
 over them on M6 and M7.
 
@@ -98,8 +121,8 @@ Every known miss is listed in `signoff/pending`.
 | top global route overflow | none | T14, T15 and T16: 0 gcell edges (T13: 8,237, every one on M7 over the banks, where the global router had copied the partitions' M6 strap obstructions) | T16, G3 at efa48ce |
 | top setup, routed | no negative slack | met on T24: +2.5 ps at SS in `func` (`u_table_engine.tcpl_tag[1]` to `u_regs.tbl_data[63]`) at sign-off; the final stage's three-corner session read -34.5 ps on `clk_reg` | S48, T24 at acd2f40 |
 | top hold, routed | no negative slack | met on T24: +6.9 ps at FF in both modes (`u_repl/tbl_rsp_data[16]` to `trepl_rsp_data[16]`); T23 missed by 16.5 ps | S48, T24 at acd2f40 |
-| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met on T24: 661.9 ps on `clk` at `u_counters.ecc_corr_q[1]`; `clk_reg` 575.9 ps; on extracted wires at SS | own script on T24 (S48's netlist) |
-| skew | 100 ps | not met on T24: 260.9 ps on `clk` over all levels (from `u_bank2` to the top's `u_counters.ecc_corr_q[1]`); `clk_reg` 47.3 ps, met; on extracted wires at SS | own script on T24 |
+| insertion delay through the hierarchy | 600 ps (700 on `clk_reg`) | not met on T24: 661.9 ps on `clk` at `u_counters.ecc_corr_q[1]`; `clk_reg` 575.9 ps; on extracted wires at SS. T26's tree, not yet routed: 576 ps on the clock tree stage's estimate (T23's tree, which T24 carries: 629 ps on that estimate) | own script on T24 (S48's netlist); T26's stage log at 7b1a897 |
+| skew | 100 ps | not met on T24: 260.9 ps on `clk` over all levels (from `u_bank2` to the top's `u_counters.ecc_corr_q[1]`); `clk_reg` 47.3 ps, met; on extracted wires at SS. T26's tree, not yet routed: 96 ps over every register on the clock tree stage's estimate | own script on T24; T26's stage log at 7b1a897 |
 | port registers against the mean clock arrival | within 50 ps (sign-off clocks check) | not met on T24: 69.9 ps at SS and 54.1 ps at TT (`u_req_xbar.req_data[329]`, 3 of 301 port registers over), FF 44.7 ps; T23: 55.4 ps at SS | S48, T24 |
 | ECO revision sign-off | SIGNOFF PASS | not judged in full: E7 (on T23) passed slack (setup +2.4 ps, hold +3.6 ps) and frozen; E8 (on T24) fails slack by 1.0 ps of setup and 0.03 ps of hold, frozen passes | S46, S50 |
 | ECO cells added, resized or moved | at most 1,500 | 608 (242 added, 291 resized, 75 moved) on E7, from S46's frozen figures by `make check-eco-cells`; not read on E8 | S46, E7 at dad4cc1 |
