@@ -191,6 +191,7 @@ T25  ebr_top     06b0cd7     global rte   +30.4   0      -42.5  18        n/a  4
 C10  ebr_top     see record  clock tree   n/a     n/a    n/a    n/a       n/a  see record    n/a
 C11  ebr_top     7b1a897     clock tree   -228.6  -5.1   -20.7  n/a       n/a  see record    n/a
 T26  ebr_top     7b1a897     clock tree   -228.6  -5.1   -20.7  n/a       n/a  41,005        6,690
+T26  ebr_top     7b1a897     global rte   -22.5   -0.0   -45.0  5         n/a  41,773        6,827
 ===  ==========  ==========  ===========  ======  =====  =====  ========  ===  ============  ========
 
 R1 put the SRAM clock pins on leaf nets (``runs/route_first.rst``). R2 and

@@ -5,8 +5,9 @@ T25 is ``make -j4 top-final`` from an empty build (RTL of 29ede1c, the
 flow of 7b66a13 up to the top's placement and of 06b0cd7 from its clock
 tree on). The build is outside the checkout and had been lost with the
 machine, so every level is built again: the replication partition as
-R16, the bank as R17, the top as T25. The run did not finish in this
-record; it stops where the table below stops.
+R16, the bank as R17, the top as T25. Neither top run finished: T25
+stops at its global route, T26 (below) at the start of its detailed
+route.
 
 Partitions
 ----------
@@ -33,9 +34,9 @@ The clock tree (issue of insertion and skew)
 T24's tree, read by ``scripts/clock_tree.tcl`` on S48's extraction, put
 ``clk``'s latest register at 661.9 ps (``u_counters.ecc_corr_q[1]``) and
 its skew over all levels at 260.9 ps, against 600 ps and 100 ps; T19's
-tree read 617.8 ps and 186.4 ps. T23's clock tree stage, which T24
-carries, had put the top's registers at 543 to 629 ps on its own
-estimate.
+tree read 617.8 ps and 186.4 ps. C4, T23's clock tree stage (164bcc6)
+on the same RTL and placement, puts the top's registers at 544 to 629 ps
+on its own estimate.
 
 Cause, read on the trial runs below (C4 is the tree of 164bcc6):
 
@@ -44,8 +45,10 @@ Cause, read on the trial runs below (C4 is the tree of 164bcc6):
   register on ``clknet_3_4__leaf_clk``, the net of branch buffer
   ``clkbuf_3_4__f_clk``, beside the four leaf buffers that it drives
   (and one on ``net18579``, a wire buffer's net beside three). The balance
-  saw an early one-register leaf and put five delay cells (about 285 ps)
-  ahead of the branch buffer, which delayed the whole branch: the 65
+  saw an early one-register leaf and put delay cells ahead of the branch
+  buffer (five, about 285 ps, on a trace of the same trial tree in a
+  build lost with the machine; not traced again on C4), which delayed
+  the whole branch: the 65
   registers of leaves ``clknet_leaf_45_clk`` and ``clknet_leaf_46_clk``
   (``trepl_rsp_data``, ``u_table_engine.write_word``, ``repl_idle_q``)
   ended 45 to 54 ps past the target, up to 629 ps, and trimming cannot
@@ -55,8 +58,8 @@ Cause, read on the trial runs below (C4 is the tree of 164bcc6):
   percentile, 577.2 ps at the 99th and 582.4 ps at the latest. Bringing
   every leaf to the 99th percentile delayed 97% of the registers by 30 ps
   more than the 97th would, for 2% of them.
-- The partitions' clock pins landed 9 to 28 ps early, since the smallest
-  delay step was 30 ps.
+- The partitions' clock pins landed 9 to 23 ps before the mean on C4,
+  since the smallest delay step was 30 ps.
 
 The stage now moves the registers of a net that also drives tree buffers
 (dummy loads, whose outputs drive nothing, do not count) onto a BUFx12f
@@ -91,10 +94,9 @@ comes out slower than its sum; not kept.
 
 What the trial does not tell: the routed insertion delay and skew over
 all levels. On T24 the routed latest register was 33 ps later than the
-clock tree stage's estimate (629 to 661.9 ps), and the skew over all
-levels is set by the bank's own spread of register latency behind its
-pin (R15's earliest register, ``u_bank2/u_queue.entry[3][41]``, was
-401.0 ps at the top), which the top's tree does not change.
+clock tree stage's estimate (629 to 661.9 ps), and the earliest register
+over all levels was a bank's (``u_bank2/u_queue.entry[3][41]`` at 401.0
+ps), which views with no latency inside cannot show.
 
 Top clock tree and routing stages
 ---------------------------------
@@ -123,8 +125,8 @@ ps); the latest register is now a bank's, whose pin the tree reaches at
 register at 476 ps; on T24 the flat check had put it at 401.0 ps. T23's
 clock tree log, whose tree T24 carries, is not kept, so whether the
 difference lies in the tree or between the stage's estimate and the
-extracted wires is not known; the flat check on T25's routed database
-will tell.
+extracted wires is not known; the flat check on a routed database with
+the new tree will tell.
 
 ``5_1_global_route`` on that tree (1,998.8 s, 4.3 GB): 18 overflowed
 gcell edges (M5 10, M7 6, M3 2; T23 had 2), setup +30.36 ps, hold
@@ -150,8 +152,8 @@ partition's path has the same shape.
 7b1a897's stage moves each partition pin onto the net above those
 levels and removes a level left without a load:
 
-- C10, a first version that removed only levels left without any other
-  load, took out ``clkbuf_1_1`` alone and kept ``clkbuf_0`` for the
+- C10, a first version that took out a level only when the pin was its
+  sole load, took out ``clkbuf_1_1`` alone and kept ``clkbuf_0`` for the
   lockup latches (``u_bank0`` at 379 ps, ``u_bank1`` at 357 ps); stopped
   once its pins were read.
 - C11, ``flow/scripts/top_cts.tcl`` of 7b1a897 on T25's ``3_placed``
@@ -179,7 +181,22 @@ by the content stamps:
     clock tree: u_bank3 registers 480 to 541 ps
     clock tree: skew 96 ps over every register, latest 576 ps
 
-- FIGURE_T26_GRT
+- ``5_1_global_route`` (2,337.9 s, 4.3 GB): 5 overflowed gcell edges
+  (M4 2, M7 3; T25 18, T23 2) on three gcells at y = 306.1 to 306.7
+  um, x = 304.9 to 305.5 um and 320.3 to 321.5 um: over the edges of
+  ``u_bank0`` and ``u_bank1`` at the north end of the channel between
+  them (one net, ``net16696``, through a gcell of no capacity; the
+  others among ``clknet_4_7__leaf_gclk_core``, ``rsp_data[163]`` and six
+  other signal nets); setup -22.50 ps on one
+  endpoint (TNS -0.02 ns: ``u_reorder.state[20][0]`` at 549.3 ps of clock
+  to ``u_counters.drop_q`` at 514.0 ps, across the die through three
+  BUFx16f wire buffers), hold -44.99 ps (T23: +19.8 ps and -47.6 ps);
+  41,773 cells, 6,826.5 um2.
+- ``5_2_route`` started at once, since ``make`` goes on by itself; the
+  project starts a detailed route only with no overflow, and T23 routed
+  with 2 overflowed edges to no marker. It had not finished when the
+  session's runs stopped, so T26 has no routed database; a build that
+  keeps it resumes there by the content stamps.
 
 Held wires and corner spacing (from 314c5c4)
 --------------------------------------------
