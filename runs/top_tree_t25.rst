@@ -181,6 +181,13 @@ by the content stamps:
     clock tree: u_bank3 registers 480 to 541 ps
     clock tree: skew 96 ps over every register, latest 576 ps
 
+- Port registers on that database (a probe with the port skew stage's
+  selection, scan enable and test mode held at 0, placement parasitics,
+  SS, latest rising arrival): 301 on ``clk``, from 7.2 ps before to 36.6
+  ps after the mean of the top's 6,907 registers (534.5 ps); only
+  ``u_req_xbar.req_data[304]`` is more than 10 ps after it. On T24 the
+  sign-off clocks check had read 69.9 ps after the port skew stage and
+  55.4 ps on T23 before it.
 - ``5_1_global_route`` (2,337.9 s, 4.3 GB): 5 overflowed gcell edges
   (M4 2, M7 3; T25 18, T23 2) on three gcells at y = 306.1 to 306.7
   um, x = 304.9 to 305.5 um and 320.3 to 321.5 um: over the edges of
@@ -192,11 +199,12 @@ by the content stamps:
   to ``u_counters.drop_q`` at 514.0 ps, across the die through three
   BUFx16f wire buffers), hold -44.99 ps (T23: +19.8 ps and -47.6 ps);
   41,773 cells, 6,826.5 um2.
-- ``5_2_route`` started at once, since ``make`` goes on by itself; the
-  project starts a detailed route only with no overflow, and T23 routed
-  with 2 overflowed edges to no marker. It had not finished when the
-  session's runs stopped, so T26 has no routed database; a build that
-  keeps it resumes there by the content stamps.
+- ``5_2_route`` started at once, since ``make`` goes on by itself, and
+  was stopped after eight minutes: it could not finish (about 105
+  minutes on T23's time) before this session's runs end, and the
+  project starts a detailed route only with no overflow (T23 routed with
+  2 overflowed edges to no marker). T26 has no routed database; a build
+  that keeps T26's global route resumes there by the content stamps.
 
 Held wires and corner spacing (from 314c5c4)
 --------------------------------------------
