@@ -194,7 +194,10 @@ by the content stamps:
   ``u_bank0`` and ``u_bank1`` at the north end of the channel between
   them (one net, ``net16696``, through a gcell of no capacity; the
   others among ``clknet_4_7__leaf_gclk_core``, ``rsp_data[163]`` and six
-  other signal nets); setup -22.50 ps on one
+  other signal nets). Read on its database, those nets run from buffers
+  that placement put inside the 10 um channel (x = 310 to 315 um, y =
+  205 to 283 um) to cells of the north strip (y = 311 to 326 um), so
+  they all turn at the channel's mouth; setup -22.50 ps on one
   endpoint (TNS -0.02 ns: ``u_reorder.state[20][0]`` at 549.3 ps of clock
   to ``u_counters.drop_q`` at 514.0 ps, across the die through three
   BUFx16f wire buffers), hold -44.99 ps (T23: +19.8 ps and -47.6 ps);
